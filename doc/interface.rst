@@ -101,7 +101,8 @@ A group is one to three operations on the bus in one cycle. ``rn_valid`` is
 from slot 0. The north sends a group only when it holds a credit, and each group
 uses one credit whatever its size. Its count is 32 after its own reset and is set
 to 32 in every cycle in which ``rt_flush`` is high. Each cycle with ``rn_credit``
-high returns one credit; ``rn_credit`` is never high while ``rt_flush`` is high.
+high returns one credit. ``rn_credit`` is low in every cycle in which ``rt_flush``
+is high and in the cycle after it.
 
 The partition discards the bus in every cycle in which ``rt_flush`` is high and
 in the cycle after it, and throughout a core reset. The north must send nothing
@@ -183,7 +184,8 @@ iss_flush   out   1     every operation issued earlier is squashed
 ==========  ====  ====  ==================================================
 
 When both slots are valid, slot 0 holds the older operation. ``iss_valid`` is
-never high together with ``iss_flush``. ``iss_flush`` is high in the same cycles
+never high together with ``iss_flush``. In the cycle after ``iss_flush``,
+``iss_valid`` is low, and so are ``rt_valid``, ``res_valid`` and ``rn_credit``. ``iss_flush`` is high in the same cycles
 as ``rt_flush``, including the core reset and the four cycles after it.
 
 Completion
@@ -266,8 +268,11 @@ Address  Register        Mode  Contents
 Other addresses read zero and ignore writes. The counters are 32 bits, wrap,
 and count once per core cycle by the number of events in that cycle. A lane
 operation is counted when it leaves X2. With ``lane_disable`` set, no operation
-executes in a lane. The bit is read at H, so a change affects only groups that
-reach H after the write.
+executes in a lane. The bit is read in the cycle in which a group leaves H, so a
+change affects only groups that leave H after the write. Operations squashed by
+a flush are counted at each point they reached, except that nothing is written
+into the queue, and no insert is counted, in the flush cycle. A counter includes
+an event at most two cycles after it.
 
 Scan and test
 -------------
@@ -289,6 +294,9 @@ Resets
 ``rst_n`` (core) and ``cfg_rst_n`` (register port) are asynchronous at the pins
 and are synchronized into their own domains by two flip-flops, after which
 they act synchronously. The clock of a domain must run while its reset is low.
+The core reset begins and ends two ``clk`` cycles after ``rst_n`` falls and
+rises, and the register-port reset two ``cfg_clk`` cycles after ``cfg_rst_n``.
+A register-port reset lasts at least two ``cfg_clk`` periods.
 
 A core reset clears every core register except the register port's read-data
 register: the front queue, the issue queue, the lanes, the reorder state and
@@ -315,6 +323,9 @@ No port accepts a transfer while the logic behind it is in reset. The core holds
 a register-port request unacknowledged until the core reset ends. A read that
 meets a core reset returns either the value from before the reset or the value
 read after it, and never a mixture, because the read-data register is not reset.
+A write that meets a core reset is either made after the reset, or made before
+it and cleared by it. An access that meets a register-port reset is made once or
+not at all, and its acknowledge is not seen.
 
 Where requests meet
 ===================
@@ -332,7 +343,7 @@ completion and flush decision on one reorder entry     the flush wins and the en
 completion and retirement on one reorder entry         cannot occur: only a done entry retires
 write and read of one front-queue row                  the row is forwarded from the N register, the macro is not read
 write and read of one reorder bank row                 the macro is not read, and retirement waits one cycle
-write of ``lane_disable`` and a group at H             the group uses the old value
+write of ``lane_disable`` and a group leaving H        the group uses the old value
 =====================================================  ===============================================
 
 Timing budgets

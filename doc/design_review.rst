@@ -1,0 +1,172 @@
+=============
+Design review
+=============
+
+The architecture was reviewed against the requirements before design work
+began. Each finding below was shown with a concrete failing case, and the
+architecture was corrected for every accepted one before the specification was
+written. A finding reached twice is listed once. The runs named are those of
+the testbench (see *int_issue specification*, *Testbench*) and the checks of
+sign-off.
+
+Findings of the architecture review
+===================================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 1
+     - ``add p20`` executes in X1 in group G0, and ``add p21 <- p20`` in G3 is
+       at H while G0 is in X2. The ``rf_`` read of G3 is answered before G0
+       writes ``res_``, and with a select at R alone no lane result register
+       holds p20 in time, so G3 uses a stale value. Producers one, two and
+       three cycles ahead sit in three different stages.
+     - high
+     - The X1 and X2 result registers of each lane are the six lane results.
+       Seven-input selects stand at R and in front of both ALU stages. The
+       specification gives the bypass case table for every distance and
+       producer stage.
+     - ``+test=bypass``, producer and consumer 0 to 4 groups apart, producer
+       in X1 and X2, every lane pair, both operands, against the reference
+       model
+   * - 2
+     - ``load p40`` in G0 passes the lanes as an empty slot. ``add p41 <-
+       p40`` in G2 is taken as ready because G0 is in X1, and executes on the
+       empty slot's result.
+     - high
+     - The ready check counts only producers that execute in a lane.
+     - ``+test=bypass``, a queue-bound producer followed by its use 1 to 4
+       groups later
+   * - 3
+     - A single-cycle producer P is selected in cycle s and is on ``iss_`` in
+       s+1, and its dependent C is on ``iss_`` in s+2. The interface promised
+       P's value only from the cycle after P's completion on ``wk_``, s+3 at
+       the earliest.
+     - high
+     - The interface names the single-cycle class and states that an
+       operation issued as single-cycle in cycle i reaches every operation
+       issued in i+1 or later.
+     - ``+test=queue``, with the south model built from the interface's
+       completion rules and back-to-back dependent pairs
+   * - 4
+     - An entry held from R until a registered completion is busy for 5+L
+       cycles, so two issues per cycle need up to 15+2L entries in revision A
+       and 17+2L in revision B. At L = 4 the figure for revision B is 25,
+       above the planned 24, and 16 entries fall short in both revisions.
+     - high
+     - Single-cycle operations free their entry at selection, and only
+       operations with a lane producer in flight wait for their group to reach
+       W. ``QUEUE_DEPTH`` is never set below the depth at which the workload
+       sustains two issues per cycle in both revisions at the stated south
+       latencies.
+     - ``+test=workload`` on both revisions at the chosen depth, with the
+       south at L and at L+1
+   * - 5
+     - A flush is on the pins in F while the completion of a squashed load is
+       on ``wk_`` in F and F+1. The partition marks the reused ``rob_id`` done,
+       frees a live queue entry and sets the scoreboard bit of a reused tag.
+     - high
+     - ``rn_`` and ``wk_`` are discarded in every flush cycle and the one
+       after. The south reports no squashed operation from F+2. No issue is
+       made with ``iss_flush``. Done and fault bits are cleared at allocation,
+       and the free count follows the valid bits.
+     - ``+test=flush``, with the south completing long operations in F and
+       F+1 and the north reusing flushed tags and ``rob_id`` values at once
+   * - 6
+     - The partition and the north leave the core reset one cycle apart. The
+       single-cycle ``rt_flush`` that sets the north's credits falls in the
+       north's last reset cycle, and the north never sends.
+     - high
+     - The north's credit count is 32 after its own reset. ``rt_flush`` and
+       ``iss_flush`` are high throughout the core reset and for four cycles
+       after it, and the north sends nothing in a flush cycle or the one after.
+     - ``+test=reset``, with the north released one and two cycles after and
+       one cycle before the partition
+   * - 7
+     - A core reset alone in mid-traffic while the south holds a load in
+       flight. After the reset its completion names a reused queue entry and
+       ``rob_id``, and a new operation retires without executing.
+     - high
+     - As for 6. ``iss_flush`` is high through the reset and after it, and
+       ``wk_`` is discarded then.
+     - ``+test=reset``, core reset alone in mid-traffic with a long operation
+       outstanding in the south model
+   * - 8
+     - A core reset clears the register port's read-data register while the
+       ``cfg_clk`` side samples it, so a read returns mixed bits with a normal
+       acknowledge.
+     - medium
+     - The read-data register is not reset, and a core reset lasts at least
+       four ``cfg_clk`` periods. Such a read returns the value from before the
+       reset or from after it.
+     - RTL assertion that the read data is stable while the acknowledge is
+       high, and ``+test=regport`` with a core reset swept across a counter
+       read
+   * - 9
+     - Sign-off adds the specified macro power to the macro's Liberty power,
+       and the kit's view already gives about 5.3 mW per macro from its clock
+       pins. The IR drop would be judged at 7.3 mW per macro, not the specified
+       2.0 mW.
+     - medium
+     - Sign-off is given a generated copy of the macro view without internal
+       and leakage power, so each macro counts with 2.0 mW. The 2% limit
+       applies to this level from its M7 pins, as *int_issue integration
+       notes* state.
+     - ``signoff run --only power,ir`` on the first database with a grid, with
+       ``macro_power_mw`` at 20.0
+   * - 10
+     - Port registers behind ICGx1 clock gates on a hand-built trunk. The
+       gate's delay moves by 10 to 20 ps between corners, against the 53 ps
+       allowed around the mean arrival.
+     - medium
+     - Registers that face a port are not clock gated.
+     - ``port_skew_ns`` at every corner after clock tree synthesis
+   * - 11
+     - The exception of revision B (the head group holds the oldest unretired
+       operation) can never change the accept decision, because every queue
+       entry belongs to an older unretired operation.
+     - low
+     - The term is built as ordered. The invariant is stated in the
+       specification and checked by an assertion.
+     - the assertion in every testbench run, and the revision B timing report
+       of the accept path
+   * - 12
+     - A group written into the tail row while the head stalls cannot be read
+       at the same edge, so the head idles for one cycle after the stall.
+     - low
+     - The front queue forwards the group from the N register into the
+       prefetch register when the row written is the next one to read.
+     - ``+test=full``, a one-cycle head stall with the north streaming and
+       the idle head cycles counted
+   * - 13
+     - A ceiling of 100,000 cells lets the synthesized netlist reach 150,000
+       cells, three times the requirement's estimate.
+     - rejected
+     - The ceiling is twice the planned size because synthesis settings alone
+       move the count by half. The planned size is held by setting
+       ``QUEUE_DEPTH`` to bring the count nearest 50,000, and the README
+       reports the count.
+     - the trial synthesis cell count in the run records under ``runs/`` and
+       in the README
+   * - 14
+     - The 2% IR limit should be split between this partition and the
+       application processor's top grid.
+     - rejected in part
+     - The requirement's 2% belongs to this partition, with its grid fed at
+       its M7 pins, and the project has no other level. *int_issue integration
+       notes* state the figure at the pins and how it adds to the top grid's.
+     - as for 9
+
+Faults found since
+==================
+
+======  ============  ========  =======================  ==========
+No.     Failing case  Severity  Fix, or reason for none  Covered by
+======  ============  ========  =======================  ==========
+======  ============  ========  =======================  ==========

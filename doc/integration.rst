@@ -1,0 +1,118 @@
+===========================
+int_issue integration notes
+===========================
+
+int_issue is the integer issue and in-order execution partition of the
+application core, one in each of the six cores. It is a hardened block that
+stands as a strip between the rename partition to the north and the register
+file and execution cluster to the south. It is delivered in two revisions with
+the same outline, pins, power grid and clock tree, each as GDS, LEF, Liberty,
+netlist, SPEF and SDC with its sign-off reports. Revision B differs from
+revision A only in the head accept term (see *int_issue specification*, *Head
+accept*), so either can be placed without a change at the top.
+
+The ports and their timing are specified in *int_issue interfaces*. The
+behaviour behind them is specified in *int_issue specification*.
+
+Outline and pins
+================
+
+The outline is a rectangle of 4.5 to 1 with its long edges north and south. The
+die size is to be set from the trial synthesis. The rename bus and retirement
+port are on the north edge, the operand, result, issue and completion ports on
+the south edge, and the register port, scan and resets on the west edge. The
+order and layers of the pins are given in *int_issue specification*,
+*Floorplan*. The bits of ``rf_operand`` and ``res_data`` are interleaved across
+the lanes, and the south partition keeps wires short by placing its pins in the
+same order.
+
+The block uses M1 to M7 for signals and supplies. The top may route over it on M8
+and above.
+
+Clocks and budgets
+==================
+
+``clk`` (937.5 MHz) enters at the centre of the north edge and ``cfg_clk``
+(100 MHz, asynchronous to ``clk``) on the west edge. In mode ``shift`` both are
+driven at 100 MHz from one source. The input and output delays, drivers and
+loads that the block is closed against are given in *int_issue interfaces*,
+*Timing budgets*. They count from the mean clock arrival at the block's port
+registers, which are not clock gated and lie within 53 ps of that mean at every
+corner. The Liberty view carries the clock latency from the ``clk`` pin to those
+registers, and the top balances its clock to the block and its neighbours with
+that latency included.
+
+The resets are asynchronous at the pins and need only a ``set_max_delay`` bound
+at the top.
+
+Power
+=====
+
+VDD and VSS are brought in over the block's M7 straps, which are its supply
+pins along their whole length. The top grid drops onto them from M8.
+
+The block is held to a static IR drop of 2% of 0.70 V, 14 mV per rail, from
+its M7 pins to every cell and macro, with 2.0 mW for each of its ten macros.
+This is the block's share only. The top grid's drop from the bumps to the
+block's M7 pins adds to it, so a cell in the block sees the top's drop at the
+pin above it plus up to 14 mV. The top grid must therefore keep its own drop at
+the block's pins within the chip's limit less 14 mV, for all six copies.
+
+Scan
+====
+
+``scan_en``, ``scan_in[7:0]`` and ``scan_out[7:0]`` are on the west edge. Chain i
+runs from ``scan_in[i]`` to ``scan_out[i]``, and the eight chains are balanced
+within 10%. Their lengths are given with the hand-off netlist. Each chain may
+hold flip-flops of both clocks, with a lockup latch inside the block where it
+passes from ``cfg_clk`` to ``clk``, so the top needs no lockup element of its own
+at the block's scan ports. ``scan_en`` is also the test enable of the block's
+clock gates and must be low in functional operation. The scan ports are timed
+at 45% of the 10 ns shift period.
+
+Resets
+======
+
+``rst_n`` resets the core and ``cfg_rst_n`` the register port. Each is
+synchronized inside by two flip-flops, so the block enters and leaves reset two
+cycles of the domain's clock after the pin. The clock of a domain must run
+while its reset is low. A core reset lasts at least four ``cfg_clk`` periods
+(40 ns). Either reset may be applied alone, and what each does is given in
+*int_issue specification*, *Resets*. The requester on ``cfg_`` is reset with
+``cfg_rst_n`` and starts its next request after that reset.
+
+The block's core reset is asserted together with those of the north and south
+partitions. They may be released in any order, provided the north and the
+south leave reset no later than four ``clk`` cycles after the block. The block
+holds ``rt_flush`` and ``iss_flush`` high throughout its reset and for four
+cycles after it, and its first ``rf_`` request is on the pins no earlier than
+the eighth cycle after it leaves reset. A neighbour released before the block
+sees the flush and waits. One released within the four cycles starts from its
+own reset state, which equals the state after a flush.
+
+Obligations of the neighbours
+=============================
+
+The north:
+
+- keeps a count of front-queue credits, which is 32 after its own reset and in
+  every cycle in which ``rt_flush`` is high, falls by one for each group sent
+  and rises by one for each cycle with ``rn_credit`` high,
+- sends a group of one to three operations only with a credit, with
+  consecutive ``rob_id`` values in program order,
+- sends nothing in a cycle with ``rt_flush`` high or in the cycle after, and
+  restarts at ``rt_flush_rob_id``,
+- keeps no more than 128 operations unretired, counting retirements on ``rt_``,
+  and reuses a tag only after it has been returned on ``rt_freed_tag``.
+
+The south:
+
+- answers each ``rf_`` request in the next cycle, within 535 ps, with every
+  ``res_`` write and completion of the request's cycle or earlier,
+- writes ``res_`` into its register file at the end of the cycle,
+- completes every issued operation exactly once on ``wk_``, no earlier than its
+  latency in *int_issue interfaces*, *Opcodes*, and provides a single-cycle
+  operation's value to every operation issued in the next cycle or later,
+- reports no two completions in one cycle with the same entry or ``rob_id``,
+- drops all work issued before ``iss_flush`` and reports none of it from the
+  second cycle after ``iss_flush``.
