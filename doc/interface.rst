@@ -315,9 +315,10 @@ rn_credit, rt_valid, res_valid    0
 rf_src_valid, iss_valid           0
 ================================  =====================================
 
-A register-port reset clears the ``cfg_clk`` side only: the request register,
-the acknowledge synchronizer and ``cfg_ack``. That side starts no new request
-into the core until the core's acknowledge has fallen.
+A register-port reset acts on the ``cfg_clk`` side only. It clears the request
+register and ``cfg_ack``, and sets the acknowledge synchronizer to busy, so that
+the side starts no new request into the core until a low acknowledge from the
+core has passed both stages.
 
 No port accepts a transfer while the logic behind it is in reset. The core holds
 a register-port request unacknowledged until the core reset ends. A read that
