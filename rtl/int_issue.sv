@@ -1,7 +1,7 @@
 module int_issue
   import int_issue_pkg::*;
 #(
-  parameter int QUEUE_DEPTH = 24
+  parameter int QUEUE_DEPTH = 16
 ) (
   input  logic          clk,
   input  logic          rst_n,

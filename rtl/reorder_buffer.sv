@@ -35,6 +35,7 @@ module reorder_buffer
   logic [ROB_ENTRIES-1:0]               allocated;
   logic [ROB_ENTRIES-1:0]               done;
   logic [ROB_ENTRIES-1:0]               fault;
+  logic [ROB_ENTRIES-1:0]               branch_entry;
   logic [ROB_ENTRIES-1:0]               allocate;
   logic [ROB_ENTRIES-1:0]               complete;
   logic [ROB_ENTRIES-1:0]               complete_fault;
@@ -146,6 +147,16 @@ module reorder_buffer
       allocated <= (allocated & ~retired) | allocate;
   end
 
+  // branch flags beside the done bits
+  // The retire decision reads them instead of the record's opcode, so the
+  // macros' read data stays out of the loop back to their read address.
+  always_ff @(posedge clk) begin
+    for (int slot = 0; slot < 3; slot++) begin
+      if (n_valid[slot])
+        branch_entry[slot_rob_id[slot]] <= is_branch(n_slot[slot][OPCODE_LSB +: OPCODE_BITS]);
+    end
+  end
+
   // a write clears the entry, so a late completion of its former owner is lost
   always_ff @(posedge clk) begin
     for (int index = 0; index < ROB_ENTRIES; index++) begin
@@ -170,7 +181,7 @@ module reorder_buffer
     assign record[slot] = read_record[entry[slot][1:0]];
     assign ready[slot] = allocated[entry[slot]] && done[entry[slot]] && record_read[entry[slot][1:0]];
     assign faulted[slot] = fault[entry[slot]];
-    assign branch[slot] = is_branch(record[slot][OPCODE_LSB +: OPCODE_BITS]);
+    assign branch[slot] = branch_entry[entry[slot]];
     assign retire[slot] = in_order[slot] && ready[slot] && (!faulted[slot] || branch[slot]);
     assign flush_at[slot] = in_order[slot] && ready[slot] && faulted[slot];
   end
