@@ -82,8 +82,7 @@ module ready_check
       source_needed[k][1] = source_valid[k][1] && !head_slot[k][USE_IMM_BIT];
       slot_writes[k] = head_slot_valid[k] && head_slot[k][DST_VALID_BIT];
       slot_dst_tag[k] = head_slot[k][DST_TAG_LSB +: TAG_BITS];
-      eligible[k] = head_valid && head_slot_valid[k] && !lane_disable
-                    && is_lane_op(head_slot[k][OPCODE_LSB +: OPCODE_BITS]);
+      eligible[k] = head_slot_valid[k] && !lane_disable && is_lane_op(head_slot[k][OPCODE_LSB +: OPCODE_BITS]);
     end
   end
 
@@ -121,7 +120,7 @@ module ready_check
       end
       go_x2[k] = eligible[k] && !(&ready_x1[k]) && (&ready_x2[k]);
       go_lane[k] = go_x1[k] || go_x2[k];
-      go_queue[k] = head_valid && head_slot_valid[k] && !go_lane[k];
+      go_queue[k] = head_slot_valid[k] && !go_lane[k];
     end
   end
 
