@@ -62,23 +62,32 @@ module issue_queue
   logic                    queue_clear;
 
   logic [91:0]             slot_data [3];
-  logic [2:0]              slot_single;
+  logic [2:0]              insert_count;
+  logic [91:0]             rank_data [3];
+  logic [2:0]              rank_hold;
+  logic [2:0]              rank_single;
 
   logic [QUEUE_DEPTH-1:0]  entry_valid;
   logic [QUEUE_DEPTH-1:0]  entry_issued;
   logic [QUEUE_DEPTH-1:0]  entry_single;
-  logic [1:0]              entry_wait [QUEUE_DEPTH];
+  logic [QUEUE_DEPTH-1:0]  hold_current;
+  logic [QUEUE_DEPTH-1:0]  hold_following;
   logic [91:0]             entry_payload [QUEUE_DEPTH];
-  logic [QUEUE_DEPTH-1:0]  depend [QUEUE_DEPTH];
+  logic [QUEUE_DEPTH-1:0][QUEUE_DEPTH-1:0] depend;
   logic [AGE_BITS-1:0]     age;
 
   logic [2:0]              free_below [QUEUE_DEPTH];
-  logic [QUEUE_DEPTH-1:0]  write_slot [3];
+  logic [2:0]              entry_rank [QUEUE_DEPTH];
+  logic [QUEUE_DEPTH-1:0]  allocate [3];
   logic [QUEUE_DEPTH-1:0]  entry_write;
   logic [91:0]             write_data [QUEUE_DEPTH];
   logic [QUEUE_DEPTH-1:0]  write_single;
-  logic [QUEUE_DEPTH-1:0]  write_wait;
-  logic [QUEUE_DEPTH-1:0]  producer [3];
+  logic [QUEUE_DEPTH-1:0]  slot_producer [3];
+  logic [2:0]              slot_group [3];
+  logic [QUEUE_DEPTH-1:0]  queue_producer [3];
+  logic [2:0]              group_producer [3];
+  logic [QUEUE_DEPTH-1:0]  rank_row [3];
+  logic [2:0]              rank_blocked;
 
   logic [QUEUE_DEPTH-1:0]  ready;
   logic [QUEUE_DEPTH-1:0]  ready_next;
@@ -99,52 +108,74 @@ module issue_queue
 
   assign queue_clear = core_reset | flush;
 
-  // insert slots
+  // insert slots in rank order
+  // Rank r is the r-th valid slot of the group, and it is written into the free entry that has
+  // r free entries below it. The rank selects depend on insert_valid only, so they settle
+  // before the allocation.
   always_comb begin
-    for (int k = 0; k < 3; k++) begin
+    for (int k = 0; k < 3; k++)
       slot_data[k] = insert_slot[92 * k +: 92];
-      slot_single[k] = is_lane_op(slot_data[k][OPCODE_LSB +: OPCODE_BITS]);
+
+    insert_count[0] = |insert_valid;
+    insert_count[1] = (insert_valid[0] & insert_valid[1]) | (insert_valid[0] & insert_valid[2]) | (insert_valid[1] & insert_valid[2]);
+    insert_count[2] = &insert_valid;
+
+    if (insert_valid[0]) begin
+      rank_data[0] = slot_data[0];
+      rank_hold[0] = insert_hold[0];
+    end else if (insert_valid[1]) begin
+      rank_data[0] = slot_data[1];
+      rank_hold[0] = insert_hold[1];
+    end else begin
+      rank_data[0] = slot_data[2];
+      rank_hold[0] = insert_hold[2];
     end
+
+    if (insert_valid[0] & insert_valid[1]) begin
+      rank_data[1] = slot_data[1];
+      rank_hold[1] = insert_hold[1];
+    end else begin
+      rank_data[1] = slot_data[2];
+      rank_hold[1] = insert_hold[2];
+    end
+
+    rank_data[2] = slot_data[2];
+    rank_hold[2] = insert_hold[2];
+
+    for (int r = 0; r < 3; r++)
+      rank_single[r] = is_lane_op(rank_data[r][OPCODE_LSB +: OPCODE_BITS]);
   end
 
-  // allocation: lowest free entries in slot order
+  // allocation: lowest free entries
   always_comb begin
     for (int i = 0; i < QUEUE_DEPTH; i++)
       free_below[i] = (i == 0) ? 3'b000 : {2'b00, ~entry_valid[i - 1]};
     for (int distance = 1; distance < QUEUE_DEPTH; distance = distance * 2)
       for (int i = QUEUE_DEPTH - 1; i >= distance; i--)
         free_below[i] = count_add(free_below[i], free_below[i - distance]);
-  end
 
-  always_comb begin
     for (int i = 0; i < QUEUE_DEPTH; i++) begin
-      logic below_zero;
-      logic below_one;
-      logic below_two;
-      below_zero = ~free_below[i][0];
-      below_one = free_below[i][0] & ~free_below[i][1];
-      below_two = free_below[i][1] & ~free_below[i][2];
-      write_slot[0][i] = ~entry_valid[i] & insert_valid[0] & below_zero;
-      write_slot[1][i] = ~entry_valid[i] & insert_valid[1] & (insert_valid[0] ? below_one : below_zero);
-      case (insert_valid[1:0])
-        2'b00: write_slot[2][i] = ~entry_valid[i] & insert_valid[2] & below_zero;
-        2'b11: write_slot[2][i] = ~entry_valid[i] & insert_valid[2] & below_two;
-        default: write_slot[2][i] = ~entry_valid[i] & insert_valid[2] & below_one;
-      endcase
+      entry_rank[i][0] = ~free_below[i][0];
+      entry_rank[i][1] = free_below[i][0] & ~free_below[i][1];
+      entry_rank[i][2] = free_below[i][1] & ~free_below[i][2];
+      for (int r = 0; r < 3; r++)
+        allocate[r][i] = ~entry_valid[i] & entry_rank[i][r] & insert_count[r];
+      entry_write[i] = allocate[0][i] | allocate[1][i] | allocate[2][i];
     end
   end
 
+  // write data
   always_comb begin
     for (int i = 0; i < QUEUE_DEPTH; i++) begin
-      entry_write[i] = write_slot[0][i] | write_slot[1][i] | write_slot[2][i];
-      write_data[i] = ({92{write_slot[0][i]}} & slot_data[0]) | ({92{write_slot[1][i]}} & slot_data[1]) | ({92{write_slot[2][i]}} & slot_data[2]);
-      write_single[i] = |({write_slot[2][i], write_slot[1][i], write_slot[0][i]} & slot_single);
-      write_wait[i] = |({write_slot[2][i], write_slot[1][i], write_slot[0][i]} & insert_hold);
+      write_data[i] = ({92{allocate[0][i]}} & rank_data[0]) | ({92{allocate[1][i]}} & rank_data[1]) | ({92{allocate[2][i]}} & rank_data[2]);
+      write_single[i] = |({allocate[2][i], allocate[1][i], allocate[0][i]} & rank_single);
     end
   end
 
-  // producers of each inserted slot
-  // A tag is compared only here, against the queue and the older slots of the group.
+  // producers of each slot
+  // A tag is compared only here, against the queue and the older slots of the group. The
+  // compare works on the slots and is steered to the ranks afterwards, so that it does not
+  // wait for insert_valid.
   always_comb begin
     for (int k = 0; k < 3; k++) begin
       logic src1_valid;
@@ -159,19 +190,55 @@ module issue_queue
       for (int j = 0; j < QUEUE_DEPTH; j++) begin
         logic [TAG_BITS-1:0] dst_tag;
         dst_tag = entry_payload[j][DST_TAG_LSB +: TAG_BITS];
-        producer[k][j] = entry_valid[j] & entry_payload[j][DST_VALID_BIT] & ((src1_valid & (dst_tag == src1_tag)) | (src2_valid & (dst_tag == src2_tag)));
+        slot_producer[k][j] = entry_valid[j] & entry_payload[j][DST_VALID_BIT] & ((src1_valid & (dst_tag == src1_tag)) | (src2_valid & (dst_tag == src2_tag)));
       end
 
+      slot_group[k] = '0;
       for (int m = 0; m < k; m++) begin
         logic [TAG_BITS-1:0] group_tag;
-        logic group_match;
         group_tag = slot_data[m][DST_TAG_LSB +: TAG_BITS];
-        group_match = slot_data[m][DST_VALID_BIT] & ((src1_valid & (group_tag == src1_tag)) | (src2_valid & (group_tag == src2_tag)));
-        producer[k] = producer[k] | (write_slot[m] & {QUEUE_DEPTH{group_match}});
+        slot_group[k][m] = slot_data[m][DST_VALID_BIT] & ((src1_valid & (group_tag == src1_tag)) | (src2_valid & (group_tag == src2_tag)));
       end
     end
   end
 
+  // producers of each rank
+  always_comb begin
+    if (insert_valid[0])
+      queue_producer[0] = slot_producer[0];
+    else if (insert_valid[1])
+      queue_producer[0] = slot_producer[1];
+    else
+      queue_producer[0] = slot_producer[2];
+
+    if (insert_valid[0] & insert_valid[1])
+      queue_producer[1] = slot_producer[1];
+    else
+      queue_producer[1] = slot_producer[2];
+
+    queue_producer[2] = slot_producer[2];
+
+    group_producer[0] = '0;
+    group_producer[1] = '0;
+    group_producer[2] = '0;
+    if (!insert_valid[0])
+      group_producer[1][0] = slot_group[2][1];
+    else if (insert_valid[1])
+      group_producer[1][0] = slot_group[1][0];
+    else
+      group_producer[1][0] = slot_group[2][0];
+    group_producer[2][0] = slot_group[2][0];
+    group_producer[2][1] = slot_group[2][1];
+
+    for (int r = 0; r < 3; r++) begin
+      rank_row[r] = queue_producer[r];
+      for (int older_rank = 0; older_rank < r; older_rank++)
+        rank_row[r] = rank_row[r] | (allocate[older_rank] & {QUEUE_DEPTH{group_producer[r][older_rank]}});
+      rank_blocked[r] = rank_hold[r] | (|group_producer[r]) | (|(queue_producer[r] & ~column_clear));
+    end
+  end
+
+  // age order
   always_comb begin
     for (int i = 0; i < QUEUE_DEPTH; i++) begin
       for (int j = 0; j < QUEUE_DEPTH; j++) begin
@@ -207,13 +274,13 @@ module issue_queue
   end
 
   // dependency matrix
-  // Rows of free entries are left as they are: a row is rewritten on insert, and the column
-  // of every free entry is already clear.
+  // Rows are not cleared on flush. A free entry's row is never read and is loaded again on
+  // insert, and a freed column is already clear in every row.
   always_comb begin
     for (int i = 0; i < QUEUE_DEPTH; i++) begin
       logic [QUEUE_DEPTH-1:0] new_row;
-      new_row = ({QUEUE_DEPTH{write_slot[0][i]}} & producer[0]) | ({QUEUE_DEPTH{write_slot[1][i]}} & producer[1]) | ({QUEUE_DEPTH{write_slot[2][i]}} & producer[2]);
-      depend_next[i] = (entry_write[i] ? new_row : depend[i]) & ~column_clear;
+      new_row = ({QUEUE_DEPTH{allocate[0][i]}} & rank_row[0]) | ({QUEUE_DEPTH{allocate[1][i]}} & rank_row[1]) | ({QUEUE_DEPTH{allocate[2][i]}} & rank_row[2]);
+      depend_next[i] = (entry_valid[i] ? depend[i] : new_row) & ~column_clear;
       depend_next[i][i] = 1'b0;
     end
   end
@@ -225,13 +292,14 @@ module issue_queue
 
   // ready register
   // Ready is formed from the next state of each entry and registered, so that the select starts
-  // at a flop and the dependency row OR closes the loop instead of opening the issue paths.
+  // at a flop and the dependency row OR closes the loop instead of opening the issue paths. A new
+  // entry takes its ready bit from its rank, without the row OR.
   always_comb begin
     for (int i = 0; i < QUEUE_DEPTH; i++) begin
-      if (entry_write[i])
-        ready_next[i] = ~write_wait[i] & ~|depend_next[i];
+      if (entry_valid[i])
+        ready_next[i] = ~entry_issued[i] & ~grant[0][i] & ~grant[1][i] & ~hold_following[i] & ~|depend_next[i];
       else
-        ready_next[i] = entry_valid[i] & ~entry_issued[i] & ~grant[0][i] & ~grant[1][i] & ~entry_wait[i][1] & ~|depend_next[i];
+        ready_next[i] = entry_write[i] & ~|(entry_rank[i] & rank_blocked);
     end
   end
 
@@ -261,10 +329,12 @@ module issue_queue
     for (int i = 0; i < QUEUE_DEPTH; i++) begin
       if (entry_write[i]) begin
         entry_issued[i] <= 1'b0;
-        entry_wait[i] <= {2{write_wait[i]}};
+        hold_current[i] <= |(entry_rank[i] & rank_hold);
+        hold_following[i] <= |(entry_rank[i] & rank_hold);
       end else begin
         entry_issued[i] <= entry_issued[i] | grant[0][i] | grant[1][i];
-        entry_wait[i] <= {1'b0, entry_wait[i][1]};
+        hold_current[i] <= hold_following[i];
+        hold_following[i] <= 1'b0;
       end
     end
   end
@@ -345,16 +415,16 @@ module issue_queue
   free_count_follows_valid: assert property (@(posedge clk) disable iff (core_reset)
     free_count == 6'(QUEUE_DEPTH - $countones(entry_valid)));
 
-  for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : ready_check
+  for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : ready_state_check
     ready_follows_state: assert property (@(posedge clk) disable iff (core_reset)
-      ready[i] == (entry_valid[i] & ~entry_issued[i] & ~entry_wait[i][0] & ~|depend[i]));
+      ready[i] == (entry_valid[i] & ~entry_issued[i] & ~hold_current[i] & ~|depend[i]));
   end
 
   grant_first_one_hot: assert property (@(posedge clk) disable iff (core_reset)
-    $onehot0(grant[0]));
+    (grant[0] & (grant[0] - 1'b1)) == '0);
 
   grant_second_one_hot: assert property (@(posedge clk) disable iff (core_reset)
-    $onehot0(grant[1]));
+    (grant[1] & (grant[1] - 1'b1)) == '0);
 
   grant_distinct: assert property (@(posedge clk) disable iff (core_reset)
     (grant[0] & grant[1]) == '0);
@@ -365,10 +435,8 @@ module issue_queue
   wake_distinct: assert property (@(posedge clk) disable iff (core_reset)
     (wake_valid != 2'b11) || (wake_entry[4:0] != wake_entry[9:5]));
 
-  for (genvar k = 0; k < 3; k++) begin : insert_check
-    insert_allocated: assert property (@(posedge clk) disable iff (core_reset)
-      !insert_valid[k] || (write_slot[k] != '0));
-  end
+  insert_allocated: assert property (@(posedge clk) disable iff (core_reset)
+    $countones(entry_write) == $countones(insert_valid));
 
   for (genvar k = 0; k < 2; k++) begin : wake_check
     wake_names_issued_entry: assert property (@(posedge clk) disable iff (core_reset)
