@@ -17,24 +17,68 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.066667, "target_ns": 1.066667},
-    {"port": "cfg_clk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk",
+      "period_ns": 1.066667,
+      "target_ns": 1.066667
+    },
+    {
+      "port": "cfg_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "cfg_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "cfg_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "int_issue_tb",
-    "files": ["sim/fakeregfile_32x46.sv", "model/int_issue_model.sv", "tb/int_issue_tb.sv"],
+    "files": [
+      "sim/fakeregfile_32x46.sv",
+      "model/int_issue_model.sv",
+      "tb/int_issue_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=bypass",
+      "+test=queue",
+      "+test=capacity",
+      "+test=flush",
+      "+test=core_reset",
+      "+test=register_sweep",
+      "+test=cfg_reset",
+      "+test=random +seed=1",
+      "+test=random +seed=2 +latency=1",
+      "+test=random +seed=3 +latency=2"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/int_issue_model.sv",
-  "macros": ["fakeregfile_32x46"],
+  "macros": [
+    "fakeregfile_32x46"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
   "goal": null,
-  "lineage": {"kind": "own", "documents": []}
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -46,8 +46,10 @@ module reorder_buffer
   logic [3:0]                           write_enable;
   logic [3:0][4:0]                      write_row;
   logic [3:0][HALF_BITS-1:0]            write_record;
-  logic [3:0]                           read_wrap;
-  logic [1:0]                           read_skip;
+  logic [3:0][ROB_ID_BITS-1:0]          head_option;
+  logic [3:0][3:0][4:0]                 option_row;
+  logic [3:0][3:0]                      option_enable;
+  logic [3:0]                           take_option;
   logic [3:0]                           read_enable;
   logic [3:0][4:0]                      read_row;
   logic [3:0][HALF_BITS-1:0]            read_record;
@@ -74,9 +76,29 @@ module reorder_buffer
     assign slot_record[slot] = n_slot[slot][HALF_BITS-1:0];
   end
 
-  // banks below the head's bank read the next row, and the bank before it is idle
-  assign read_wrap = (4'd1 << head_next[1:0]) - 4'd1;
-  assign read_skip = head_next[1:0] - 2'd1;
+  // read addresses for each possible retire count
+  // The four next heads are formed from the head register, so the retire
+  // decision only picks one of them on its way to the macro pins. Banks below
+  // the head's bank read the next row, and the bank before it is idle.
+  for (genvar option = 0; option < 4; option++) begin : next_head
+    logic [3:0] wrap;
+    logic [1:0] skip;
+
+    assign head_option[option] = rob_head + ROB_ID_BITS'(option);
+    assign wrap = (4'd1 << head_option[option][1:0]) - 4'd1;
+    assign skip = head_option[option][1:0] - 2'd1;
+
+    for (genvar bank = 0; bank < 4; bank++) begin : bank_read
+      assign option_row[option][bank] = head_option[option][6:2] + 5'(wrap[bank]);
+      assign option_enable[option][bank] = (2'(bank) != skip)
+                                           && !(write_enable[bank] && (write_row[bank] == option_row[option][bank]));
+    end
+  end
+
+  assign take_option[0] = !retire[0];
+  assign take_option[1] = retire[0] && !retire[1];
+  assign take_option[2] = retire[1] && !retire[2];
+  assign take_option[3] = retire[2];
 
   for (genvar bank = 0; bank < 4; bank++) begin : bank_memory
     logic [2:0] take;
@@ -97,9 +119,15 @@ module reorder_buffer
     // record read for the three entries from the next head
     // A bank whose row is written at the same edge is not read, and its
     // entry waits a cycle to retire.
-    assign read_row[bank] = head_next[6:2] + 5'(read_wrap[bank]);
-    assign read_enable[bank] = (2'(bank) != read_skip)
-                               && !(write_enable[bank] && (write_row[bank] == read_row[bank]));
+    assign read_row[bank] = ({5{take_option[0]}} & option_row[0][bank])
+                            | ({5{take_option[1]}} & option_row[1][bank])
+                            | ({5{take_option[2]}} & option_row[2][bank])
+                            | ({5{take_option[3]}} & option_row[3][bank]);
+    assign read_enable[bank] = !core_reset
+                               && |{take_option[0] && option_enable[0][bank],
+                                    take_option[1] && option_enable[1][bank],
+                                    take_option[2] && option_enable[2][bank],
+                                    take_option[3] && option_enable[3][bank]};
 
     sram_32x46 memory (
       .clk           (clk),
