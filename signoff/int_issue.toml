@@ -23,3 +23,45 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted after synthesis, on the floorplanned and placed database"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["core_reset_sync.first_stage"]
+modes = ["func"]
+reason = "asynchronous core reset pin, sampled by the core clock's two-stage reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["cfg_rst_n"]
+to = ["cfg_reset_sync.first_stage"]
+modes = ["func"]
+reason = "asynchronous register-port reset pin, sampled by the cfg_clk two-stage reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_register_port.request", "u_register_port.acknowledge"]
+modes = ["func"]
+reason = "four-phase request and acknowledge of the register port, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_port.request_write", "u_register_port.request_word", "u_register_port.request_data"]
+modes = ["func"]
+reason = "held from the request until the acknowledge, and used in the core only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_port.read_data"]
+modes = ["func"]
+reason = "loaded before the acknowledge rises and held until the next request; cfg_rdata samples it after the synchronized acknowledge"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latch where scan chain 0 passes from the cfg_clk flops to the core clock flops"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_addr[0]", "cfg_addr[1]"]
+reason = "byte address bits below the 32-bit word, ignored as the interface states"

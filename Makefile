@@ -1,0 +1,97 @@
+include flow/config.mk
+
+SHELL = /bin/bash
+.SHELLFLAGS = -o pipefail -ec
+.DELETE_ON_ERROR:
+
+B = $(BUILD_DIR)
+
+# stage inputs
+# A stage is redone when the content of its inputs changes: its scripts, the
+# checkpoint before it and the groups of flow/settings.tcl that it reads.
+synth_inputs        = design.json $(shell jq -r '.files[]' design.json) flow/synth.tcl
+scan_inputs         = $(B)/1_synth.v flow/scan.tcl
+floorplan_inputs    = $(B)/2_scan.odb flow/floorplan.tcl
+pdn_inputs          = $(B)/3_floorplan.odb flow/pdn.tcl
+global_place_inputs = $(B)/4_pdn.odb flow/global_place.tcl $(sort $(wildcard constraints/*.sdc))
+place_inputs        = $(B)/5_1_global_place.odb flow/place.tcl flow/scan_stitch.tcl design.json $(sort $(wildcard constraints/*.sdc))
+
+synth_settings        = design kit synthesis
+scan_settings         = design kit scan
+floorplan_settings    = design kit floorplan
+pdn_settings          = design kit pdn
+global_place_settings = design kit floorplan placement
+place_settings        = design kit floorplan scan placement
+
+STAGES = synth scan floorplan pdn global_place place
+
+.PHONY: all synth scan floorplan pdn global_place place check-floorplan check-floorplan-bad flow-check image early clean FORCE
+
+all: place
+
+synth: $(B)/1_synth.v
+scan: $(B)/2_scan.odb
+floorplan: $(B)/3_floorplan.odb
+pdn: $(B)/4_pdn.odb
+global_place: $(B)/5_1_global_place.odb
+place: $(B)/5_place.odb
+
+$(B):
+	mkdir -p $@
+
+# content stamps
+$(foreach stage,$(STAGES),$(eval $(B)/$(stage).inputs: $($(stage)_inputs)))
+$(STAGES:%=$(B)/%.inputs): $(B)/%.inputs: flow/settings.tcl flow/config.mk FORCE | $(B)
+	@{ $(if $(filter-out synth,$*),echo "threads $(NUM_THREADS)";) \
+	   echo 'source flow/settings.tcl; foreach group {$($*_settings)} { foreach key [lsort [array names $$group]] { puts "$$group\($$key\) [set $${group}($$key)]" } }' | tclsh; \
+	   sha256sum $($*_inputs); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$*: inputs changed"; fi
+
+# stages
+$(B)/1_synth.v: $(B)/synth.inputs
+	$(YOSYS) -c flow/synth.tcl 2>&1 | tee $(B)/1_synth.log
+
+$(B)/2_scan.odb: $(B)/scan.inputs
+	$(OPENROAD) flow/scan.tcl 2>&1 | tee $(B)/2_scan.log
+
+$(B)/3_floorplan.odb: $(B)/floorplan.inputs
+	$(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(B)/3_floorplan.log
+
+$(B)/4_pdn.odb: $(B)/pdn.inputs
+	$(OPENROAD) flow/pdn.tcl 2>&1 | tee $(B)/4_pdn.log
+
+$(B)/5_1_global_place.odb: $(B)/global_place.inputs
+	$(OPENROAD) flow/global_place.tcl 2>&1 | tee $(B)/5_1_global_place.log
+
+$(B)/5_place.odb: $(B)/place.inputs
+	$(OPENROAD) flow/place.tcl 2>&1 | tee $(B)/5_place.log
+
+# checks
+check-floorplan: $(B)/3_floorplan.odb $(B)/5_place.odb
+	$(OPENROAD) flow/check_floorplan.tcl 2>&1 | tee $(B)/check_floorplan.log
+
+# The check must reject a placed design and settings with known faults.
+check-floorplan-bad: $(B)/5_place.odb
+	mkdir -p $(B)/tests
+	$(OPENROAD) tests/cases/floorplan_faults.tcl 2>&1 | tee $(B)/tests/floorplan_faults.log
+	if CHECK_PLACED=$(B)/tests/floorplan_faults.odb CHECK_SETTINGS=tests/cases/floorplan_faults_settings.tcl \
+	   $(OPENROAD) flow/check_floorplan.tcl > $(B)/tests/check_floorplan.log 2>&1; then \
+	  echo "check_floorplan passed a faulty design"; exit 1; fi
+	while IFS= read -r miss; do \
+	  grep -qF -- "$$miss" $(B)/tests/check_floorplan.log || { echo "check_floorplan missed: $$miss"; exit 1; }; \
+	done < tests/cases/floorplan_faults.expected
+	echo "check_floorplan rejected every fault"
+
+flow-check: $(B)/5_place.odb
+	$(OPENROAD) flow/check_flow.tcl 2>&1 | tee $(B)/check_flow.log
+
+image: $(B)/5_place.png
+
+$(B)/5_place.png: $(B)/5_place.odb flow/image.py
+	$(PYTHON) flow/image.py $(B)/5_place.def $@
+
+early: $(B)/5_place.odb
+	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(NUM_THREADS) --early $(B)/5_place.odb --out build/signoff_early
+
+clean:
+	rm -rf $(B)

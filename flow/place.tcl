@@ -1,0 +1,115 @@
+source flow/settings.tcl
+
+# Stitching and repair start in a session of their own. In the session of the
+# timing-driven global placement, OpenSTA kept stale pins from the resizer's
+# edits and crashed (signal 11) once the chains were stitched.
+read_db $design(build)/5_1_global_place.odb
+source $kit(dir)/liberty_suppressions.tcl
+foreach lib $kit(libs_SS) {
+  read_liberty $lib
+}
+read_liberty $kit(macro_lib)
+read_sdc $design(sdc)
+source $kit(rc)
+set_routing_layers -signal $placement(min_layer)-$placement(max_layer) -clock $placement(min_layer)-$placement(max_layer)
+set_dont_use $placement(dont_use)
+set block [ord::get_db_block]
+
+# scan chains
+source flow/scan_stitch.tcl
+
+# electrical repair
+# The functional constraints hold scan_en low by case analysis, and
+# repair_design leaves such a net alone. The case is lifted for the repair, so
+# that the enable gets its buffer tree for shift.
+unset_case_analysis [get_ports $scan(enable)]
+estimate_parasitics -placement
+repair_design
+set_case_analysis 0 [get_ports $scan(enable)]
+global_connect
+
+# free sites around the front queue's read enable
+# The change order adds logic to the head's accept path, which ends on the
+# front queue's read enable and address pins. Its cells are padded, so that
+# free sites remain beside them for the engineering change.
+set cone {}
+set frontier {}
+foreach inst [$block getInsts] {
+  set name [string map {\\ ""} [$inst getName]]
+  if {[[$inst getMaster] getName] ne $kit(macro) || ![string match $floorplan(front_queue) $name]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[regexp {^(ren_in|raddr_in)} [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+      lappend frontier [$iterm getNet]
+    }
+  }
+}
+for {set level 0} {$level < $placement(read_enable_depth)} {incr level} {
+  set next {}
+  foreach net [lsort -unique $frontier] {
+    foreach iterm [$net getITerms] {
+      set driver [$iterm getInst]
+      if {![$iterm isOutputSignal] || [[$driver getMaster] isBlock] || [$driver findITerm CLK] ne "NULL"} {
+        continue
+      }
+      if {[lsearch -exact $cone $driver] < 0} {
+        lappend cone $driver
+        foreach input [$driver getITerms] {
+          if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+            lappend next [$input getNet]
+          }
+        }
+      }
+    }
+  }
+  set frontier $next
+}
+set padded [get_cells [lmap inst $cone {$inst getName}]]
+set_placement_padding -instances $padded -left $placement(read_enable_padding) -right $placement(read_enable_padding)
+puts "padding [llength $padded] of [llength $cone] cells in the fan-in of the front queue's read enable and address"
+
+# legalization
+detailed_placement
+
+# setup repair at the slow corner
+# Sizing and threshold swaps only close what the placement leaves; long paths
+# are fixed in the RTL.
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $placement(setup_margin) -max_passes $placement(repair_passes)
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# reports at the slow corner
+utl::teeFileBegin $design(build)/5_place.rpt
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 1
+if {[llength $padded]} {
+  report_checks -path_delay max -through [get_pins -of_objects $padded] -format full_clock_expanded -digits 1
+}
+report_tns -digits 1
+report_wns -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_design_area
+set flavours [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp {_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> flavour]} {
+    dict incr flavours $flavour
+  }
+}
+puts "cells by threshold voltage: $flavours"
+
+# congestion
+foreach {layer adjustment} $placement(layer_adjustment) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -verbose -allow_congestion -congestion_report_file $design(build)/5_place.congestion.rpt
+estimate_parasitics -global_routing
+report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -fields {slew cap fanout} -digits 1
+report_tns -digits 1
+report_wns -digits 1
+utl::teeFileEnd
+
+write_db $design(build)/5_place.odb
+write_def $design(build)/5_place.def

@@ -1,0 +1,83 @@
+# design
+set design(name) $::env(DESIGN)
+set design(build) $::env(BUILD_DIR)
+set design(queue_depth) $::env(QUEUE_DEPTH)
+set design(sdc) constraints/func.sdc
+
+# kit
+set kit(dir) $::env(PLATFORM_DIR)
+set kit(tech_lef) $kit(dir)/lef/asap7_tech_1x_201209.lef
+set kit(vt) {LVT RVT SLVT}
+set kit(cell_lefs) [list \
+  $kit(dir)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $kit(dir)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  $kit(dir)/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+foreach corner {SS TT FF} {
+  set kit(libs_$corner) {}
+  foreach vt $kit(vt) {
+    foreach group {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz OA_%s_%s_nldm_211120.lib.gz
+                   SEQ_%s_%s_nldm_220123.lib SIMPLE_%s_%s_nldm_211120.lib.gz} {
+      lappend kit(libs_$corner) $kit(dir)/lib/NLDM/asap7sc7p5t_[format $group $vt $corner]
+    }
+  }
+}
+set kit(macro) fakeregfile_32x46
+set kit(macro_lef) $kit(dir)/lef/fakeregfile_32x46.lef
+set kit(macro_lib) $kit(dir)/lib/NLDM/fakeregfile_32x46.lib
+set kit(site) asap7sc7p5t
+set kit(tracks) $kit(dir)/openRoad/make_tracks.tcl
+set kit(rc) $kit(dir)/setRC.tcl
+set kit(tap_cell) TAPCELL_ASAP7_75t_R
+set kit(tie_high) {TIEHIx1_ASAP7_75t_R H}
+set kit(tie_low) {TIELOx1_ASAP7_75t_R L}
+
+# synthesis
+set synthesis(dont_use) {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFASRHQN* DFFL* SDF* ICG*}
+set synthesis(flops) {DFFHQNx1 DFFHQNx2 DFFHQNx3}
+set synthesis(slvt_share) 0.25
+
+# scan
+set scan(chains) 8
+set scan(balance) 0.10
+set scan(enable) scan_en
+set scan(in) scan_in
+set scan(out) scan_out
+set scan(flops) {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set scan(lockup_latch) DLLx1_ASAP7_75t_R
+
+# floorplan
+set floorplan(utilization) 0.48
+set floorplan(aspect_ratio) 4.5
+set floorplan(margin) 1.08
+set floorplan(front_queue) *front_queue*
+set floorplan(reorder) *reorder_buffer*
+set floorplan(channel) 12.096
+set floorplan(escape) 2.4
+set floorplan(tap_distance) 25
+set floorplan(pin_layer_ns) M5
+set floorplan(pin_layer_we) M4
+set floorplan(lanes) {0.03 0.69}
+set floorplan(south_control) {0.69 0.75}
+set floorplan(issue) {0.76 0.99}
+
+# power grid
+set pdn(rail_width) 0.018
+set pdn(m5) {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
+set pdn(macro_m5) {width 0.12 spacing 0.072 pitch 2.4 offset 0.8}
+set pdn(m6) {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
+set pdn(m7) {width 0.544 spacing 0.128 pitch 10.8 offset 2.0}
+set pdn(m6_m7_cut_pitch) {0.34 0.08}
+
+# placement
+set placement(dont_use) {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFASRHQN*}
+set placement(density) 0.55
+set placement(channel_density) 30
+set placement(reserve_depth) 6.0
+set placement(reserve_density) 60
+set placement(read_enable_padding) 5
+set placement(read_enable_depth) 3
+set placement(setup_margin) 0
+set placement(repair_passes) 100
+set placement(min_layer) M2
+set placement(max_layer) M7
+set placement(layer_adjustment) {M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.1 M7 0.1}

@@ -1,0 +1,5 @@
+source flow/settings.tcl
+
+set floorplan(aspect_ratio) 4.0
+set placement(max_layer) M8
+array unset pdn
