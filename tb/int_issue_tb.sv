@@ -1824,6 +1824,15 @@ module int_issue_tb;
     read_all_counters();
   endtask
 
+  typedef struct {
+    int kind;
+    int position;
+    int tail;
+    int mode;
+  } flush_case_t;
+
+  flush_case_t flush_cases[$];
+
   // a flushing operation followed by a stream that fills every stage
   task automatic push_flush_case(input int kind, input int position, input int tail);
     template_t g[3];
@@ -1850,16 +1859,16 @@ module int_issue_tb;
 
   task automatic test_flush();
     slow_cycles = 30;
-    cases.delete();
+    flush_cases.delete();
     for (int mode = 0; mode < 3; mode++)
       for (int kind = 0; kind < 4; kind++)
         for (int tail = 0; tail < 9; tail++)
-          cases.push_back('{tail, mode, (tail + kind) % 3, 0, 0, kind});
-    foreach (cases[i]) begin
-      latency_mode = cases[i].stage;
-      push_flush_case(cases[i].kind, cases[i].producer, cases[i].distance);
+          flush_cases.push_back('{kind, (tail + kind) % 3, tail, mode});
+    foreach (flush_cases[i]) begin
+      latency_mode = flush_cases[i].mode;
+      push_flush_case(flush_cases[i].kind, flush_cases[i].position, flush_cases[i].tail);
       push_independent(2);
-      if (cases[i].distance % 3 == 0)
+      if (flush_cases[i].tail % 3 == 0)
         wait_drained();
     end
     wait_drained();
