@@ -41,8 +41,8 @@ Findings of the architecture review
        empty slot's result.
      - high
      - The ready check counts only producers that execute in a lane.
-     - ``+test=bypass``, a queue-bound producer followed by its use 1 to 4
-       groups later
+     - ``+test=queue``, load and multiply producers followed by lane and queue
+       consumers 0 to 4 groups later
    * - 3
      - A single-cycle producer P is selected in cycle s and is on ``iss_`` in
        s+1, and its dependent C is on ``iss_`` in s+2. The interface promised
@@ -53,7 +53,8 @@ Findings of the architecture review
        operation issued as single-cycle in cycle i reaches every operation
        issued in i+1 or later.
      - ``+test=queue``, with the south model built from the interface's
-       completion rules and back-to-back dependent pairs
+       completion rules and chains of dependent single-cycle operations that
+       must issue back to back
    * - 4
      - An entry held from R until a registered completion is busy for 5+L
        cycles, so two issues per cycle need up to 15+2L entries in revision A
@@ -65,8 +66,12 @@ Findings of the architecture review
        W. ``QUEUE_DEPTH`` is never set below the depth at which the workload
        sustains two issues per cycle in both revisions at the stated south
        latencies.
-     - ``+test=workload`` on both revisions at the chosen depth, with the
-       south at L and at L+1
+     - ``+test=workload`` at the chosen depth of 16, two issues per cycle of
+       single-cycle operations. This is not the coverage asked for. Revision B
+       does not exist yet, and the workload's issue phase runs at L only. The
+       random runs at L+1 and with longer latencies check function but give no
+       throughput figure. A multiply stream at 16 entries stays below two
+       issues per cycle, as listed under `Faults found since`_.
    * - 5
      - A flush is on the pins in F while the completion of a squashed load is
        on ``wk_`` in F and F+1. The partition marks the reused ``rob_id`` done,
@@ -86,8 +91,8 @@ Findings of the architecture review
      - The north's credit count is 32 after its own reset. ``rt_flush`` and
        ``iss_flush`` are high throughout the core reset and for four cycles
        after it, and the north sends nothing in a flush cycle or the one after.
-     - ``+test=reset``, with the north released one and two cycles after and
-       one cycle before the partition
+     - ``+test=core_reset``, with the north released one cycle before and one
+       and two cycles after the partition
    * - 7
      - A core reset alone in mid-traffic while the south holds a load in
        flight. After the reset its completion names a reused queue entry and
@@ -95,7 +100,7 @@ Findings of the architecture review
      - high
      - As for 6. ``iss_flush`` is high through the reset and after it, and
        ``wk_`` is discarded then.
-     - ``+test=reset``, core reset alone in mid-traffic with a long operation
+     - ``+test=core_reset``, core reset alone in mid-traffic with a slow load
        outstanding in the south model
    * - 8
      - A core reset clears the register port's read-data register while the
@@ -106,8 +111,8 @@ Findings of the architecture review
        four ``cfg_clk`` periods. Such a read returns the value from before the
        reset or from after it.
      - RTL assertion that the read data is stable while the acknowledge is
-       high, and ``+test=regport`` with a core reset swept across a counter
-       read
+       high, and ``+test=register_sweep`` with a core reset swept across a
+       counter read
    * - 9
      - Sign-off adds the specified macro power to the macro's Liberty power,
        and the kit's view already gives about 5.3 mW per macro from its clock
@@ -119,14 +124,15 @@ Findings of the architecture review
        applies to this level from its M7 pins, as *int_issue integration
        notes* state.
      - ``signoff run --only power,ir`` on the first database with a grid, with
-       ``macro_power_mw`` at 20.0
+       ``macro_power_mw`` at 20.0, not yet run
    * - 10
      - Port registers behind ICGx1 clock gates on a hand-built trunk. The
        gate's delay moves by 10 to 20 ps between corners, against the 53 ps
        allowed around the mean arrival.
      - medium
      - Registers that face a port are not clock gated.
-     - ``port_skew_ns`` at every corner after clock tree synthesis
+     - ``port_skew_ns`` at every corner after clock tree synthesis, not yet
+       run
    * - 11
      - The exception of revision B (the head group holds the oldest unretired
        operation) can never change the accept decision, because every queue
@@ -134,16 +140,16 @@ Findings of the architecture review
      - low
      - The term is built as ordered. The invariant is stated in the
        specification and checked by an assertion.
-     - the assertion in every testbench run, and the revision B timing report
-       of the accept path
+     - the assertion in every testbench run. The revision B timing report of
+       the accept path does not exist yet, because revision B is not yet built.
    * - 12
      - A group written into the tail row while the head stalls cannot be read
        at the same edge, so the head idles for one cycle after the stall.
      - low
      - The front queue forwards the group from the N register into the
        prefetch register when the row written is the next one to read.
-     - ``+test=full``, a one-cycle head stall with the north streaming and
-       the idle head cycles counted
+     - ``+test=capacity``, two issues per cycle with one-cycle head stalls
+       and the north streaming, and the idle head cycles counted
    * - 13
      - A ceiling of 100,000 cells lets the synthesized netlist reach 150,000
        cells, three times the requirement's estimate.
@@ -152,8 +158,8 @@ Findings of the architecture review
        move the count by half. The planned size is held by setting
        ``QUEUE_DEPTH`` to bring the count nearest 50,000, and the README
        reports the count.
-     - the trial synthesis cell count in the run records under ``runs/`` and
-       in the README
+     - the trial synthesis run record (66,168 cells at 24 entries and 59,649
+       at 16, so ``QUEUE_DEPTH`` is 16) and the README
    * - 14
      - The 2% IR limit should be split between this partition and the
        application processor's top grid.
@@ -166,7 +172,49 @@ Findings of the architecture review
 Faults found since
 ==================
 
-======  ============  ========  =======================  ==========
-No.     Failing case  Severity  Fix, or reason for none  Covered by
-======  ============  ========  =======================  ==========
-======  ============  ========  =======================  ==========
+The first row was found by the workload run. The others are the mutants that
+survive every testbench run, 4 of 30 (all 20 mutants in control logic are
+caught).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 15
+     - At ``QUEUE_DEPTH`` 16 a stream of independent multiplies (L = 3) with
+       ready operands issues 1.80 operations per cycle with the south at its
+       stated latency and 1.63 at L+1. An entry of a long operation is held
+       until its completion is registered, and the depth rule asks for 21
+       entries at L = 3.
+     - medium
+     - No fix in revision A. The depth rule is met for single-cycle
+       operations, which the workload measures, and the specification states
+       the limit on streams of long operations (*int_issue specification*,
+       *Depth*).
+     - the multiply issue rates printed by ``+test=workload``
+   * - 16
+     - Two mutations of the issue queue's select ranking change no port value
+       in any test written so far.
+     - low
+     - Open. No test yet shows them at the ports, and whether one can is not
+       known.
+     - none
+   * - 17
+     - A mutation of the register port's request path differs from the RTL
+       only when a register-port reset comes while the core's acknowledge is
+       still high. No test reaches that case.
+     - low
+     - Open.
+     - none, ``+test=cfg_reset`` does not reach the case
+   * - 18
+     - The test enable of an event counter's clock gate stuck at 1 is not
+       detected. The gate then stays open, and the counter adds zero in the
+       cycles in which it would have been closed, so only power changes.
+     - low
+     - Open. No simulation checks the gating.
+     - none

@@ -17,12 +17,11 @@ behaviour behind them is specified in *int_issue specification*.
 Outline and pins
 ================
 
-The outline is a rectangle of 4.5 to 1 with its long edges north and south. The
-die size is to be set from the trial synthesis. The rename bus and retirement
-port are on the north edge, the operand, result, issue and completion ports on
-the south edge, and the register port, scan and resets on the west edge. The
-order and layers of the pins are given in *int_issue specification*,
-*Floorplan*. The bits of ``rf_operand`` and ``res_data`` are interleaved across
+The outline is a rectangle of 296.838 by 65.964 um (4.5 to 1) with its long
+edges north and south. The rename bus and retirement port are on the north
+edge, the operand, result, issue and completion ports on the south edge, and
+the register port, scan and resets on the west edge. The order and layers of
+the pins are given in *int_issue specification*, *Floorplan*. The bits of ``rf_operand`` and ``res_data`` are interleaved across
 the lanes, and the south partition keeps wires short by placing its pins in the
 same order.
 
