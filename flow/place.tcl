@@ -81,15 +81,43 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 
-# reports at the slow corner
+# reports at the slow corner, placement parasitics
 utl::teeFileBegin $design(build)/5_place.rpt
+puts "timing with placement parasitics"
 estimate_parasitics -placement
+report_tns -digits 1
+report_wns -digits 1
+
+# global routes
+foreach {layer adjustment} $placement(layer_adjustment) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -allow_congestion
+estimate_parasitics -global_routing
+puts "timing with global-route parasitics, before repair"
+report_tns -digits 1
+report_wns -digits 1
+
+# setup repair on global-route parasitics
+# Placement parasitics read the lanes' bypass nets about 70 ps faster than
+# global routes do, so the repair is repeated on the routed estimate.
+repair_timing -setup -setup_margin $placement(setup_margin) -max_passes $placement(repair_passes)
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# reports at the slow corner, global-route parasitics
+global_route -verbose -allow_congestion -congestion_report_file $design(build)/5_place.congestion.rpt
+estimate_parasitics -global_routing
+puts "timing with global-route parasitics, after repair"
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 1
 if {[llength $padded]} {
+  puts "accept path: fan-in of the front queue's read enable and address"
   report_checks -path_delay max -through [get_pins -of_objects $padded] -format full_clock_expanded -digits 1
 }
 report_tns -digits 1
 report_wns -digits 1
+report_worst_slack -min -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_design_area
 set flavours [dict create]
@@ -99,16 +127,6 @@ foreach inst [$block getInsts] {
   }
 }
 puts "cells by threshold voltage: $flavours"
-
-# congestion
-foreach {layer adjustment} $placement(layer_adjustment) {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-global_route -verbose -allow_congestion -congestion_report_file $design(build)/5_place.congestion.rpt
-estimate_parasitics -global_routing
-report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -fields {slew cap fanout} -digits 1
-report_tns -digits 1
-report_wns -digits 1
 utl::teeFileEnd
 
 write_db $design(build)/5_place.odb
