@@ -74,7 +74,10 @@ detailed_placement
 
 # setup repair at the slow corner
 # Sizing and threshold swaps only close what the placement leaves; long paths
-# are fixed in the RTL.
+# are fixed in the RTL. Placement parasitics read the lanes' bypass nets about
+# 70 ps faster than global routes do, so the repair works to a margin. A second
+# repair on global-route parasitics stopped in the incremental router
+# (GRT-0228, edge usage 65535).
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $placement(setup_margin) -max_passes $placement(repair_passes)
 detailed_placement
@@ -88,28 +91,13 @@ estimate_parasitics -placement
 report_tns -digits 1
 report_wns -digits 1
 
-# global routes
+# reports at the slow corner, global-route parasitics
 foreach {layer adjustment} $placement(layer_adjustment) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route -allow_congestion
-estimate_parasitics -global_routing
-puts "timing with global-route parasitics, before repair"
-report_tns -digits 1
-report_wns -digits 1
-
-# setup repair on global-route parasitics
-# Placement parasitics read the lanes' bypass nets about 70 ps faster than
-# global routes do, so the repair is repeated on the routed estimate.
-repair_timing -setup -setup_margin $placement(setup_margin) -max_passes $placement(repair_passes)
-detailed_placement
-optimize_mirroring
-check_placement -verbose
-
-# reports at the slow corner, global-route parasitics
 global_route -verbose -allow_congestion -congestion_report_file $design(build)/5_place.congestion.rpt
 estimate_parasitics -global_routing
-puts "timing with global-route parasitics, after repair"
+puts "timing with global-route parasitics"
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 1
 if {[llength $padded]} {
   puts "accept path: fan-in of the front queue's read enable and address"

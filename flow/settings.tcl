@@ -76,7 +76,7 @@ set placement(reserve_depth) 6.0
 set placement(reserve_density) 60
 set placement(read_enable_padding) 5
 set placement(read_enable_depth) 3
-set placement(setup_margin) 0
+set placement(setup_margin) 100
 set placement(repair_passes) 100
 set placement(min_layer) M2
 set placement(max_layer) M7
