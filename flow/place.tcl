@@ -77,7 +77,9 @@ detailed_placement
 # are fixed in the RTL. Placement parasitics read the lanes' bypass nets about
 # 70 ps faster than global routes do, so the repair works to a margin. A second
 # repair on global-route parasitics stopped in the incremental router
-# (GRT-0228, edge usage 65535).
+# (GRT-0228, edge usage 65535). SLVT cells are kept out of placement, because
+# with SLVT swaps in the netlist the global router stopped the same way
+# (GRT-0229), in the same session and in a new one.
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $placement(setup_margin) -max_passes $placement(repair_passes)
 detailed_placement

@@ -69,7 +69,7 @@ set pdn(m7) {width 0.544 spacing 0.128 pitch 10.8 offset 2.0}
 set pdn(m6_m7_cut_pitch) {0.34 0.08}
 
 # placement
-set placement(dont_use) {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFASRHQN*}
+set placement(dont_use) {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFASRHQN* *_ASAP7_75t_SL}
 set placement(density) 0.55
 set placement(channel_density) 30
 set placement(reserve_depth) 6.0
