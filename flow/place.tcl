@@ -82,6 +82,7 @@ detailed_placement
 # (GRT-0229), in the same session and in a new one.
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $placement(setup_margin) -max_passes $placement(repair_passes)
+global_connect
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -1,6 +1,6 @@
-=====================================
+=======================================
 Run 01: trial synthesis and queue depth
-=====================================
+=======================================
 
 The first synthesis of the full RTL, flat, mapped to LVT and RVT at the SS
 corner with flops on DFFHQNx1, was run at the planned ``QUEUE_DEPTH`` of 24
@@ -23,7 +23,7 @@ scoreboard                  1,559            1,559
 rename_input                284              284
 ready_check                 15               14
 reset synchronizers         6                6
-top (wk_ registers, ties)   539              539
+top (wk registers, ties)    539              539
 shared                      6,231            6,487
 total                       66,168           59,649
 without buffers and ties    59,652           54,230

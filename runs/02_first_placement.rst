@@ -1,6 +1,6 @@
-======================================
+==========================================
 Run 02: first placement of the full design
-======================================
+==========================================
 
 The full netlist at ``QUEUE_DEPTH`` 16 (59,649 cells before scan) was taken
 through the floorplan, grid and timing-driven global placement, then scan

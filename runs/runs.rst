@@ -1,0 +1,21 @@
+====
+Runs
+====
+
+Each run is the flow of the commit named, at ``NUM_THREADS`` 8, read at SS with
+5% OCV, the 10% macro derate and 35 ps of setup uncertainty. Timing before the
+clock tree uses ideal clocks. Hold is the worst hold slack at SS with ideal
+clocks, before any hold repair. Area is the standard-cell area after the stage.
+
+=====  =======  ===============  ========  =========  ========  ========  =====  =========  =====================================
+Run    Commit   Stage reached    WNS (ps)  TNS (ps)   Hold      Overflow  DRC    Area um2   Record
+=====  =======  ===============  ========  =========  ========  ========  =====  =========  =====================================
+01     305cf3c  synthesis        n/a       n/a        n/a       n/a       n/a    7,630      trial synthesis and queue depth
+02     17f9983  placement        -69.0     -2,055.6   not read  0         n/a    8,767      first placement of the full design
+03     01921c6  placement        -71.7     -1,268.7   not read  0         n/a    8,960      setup met on placement, missed on routes
+04     3180744  placement        -77.7     -340.1     +8.6      0         n/a    9,007      repair to a margin, SLVT out
+=====  =======  ===============  ========  =========  ========  ========  =====  =========  =====================================
+
+WNS and TNS of runs 03 and 04 are read on global-route parasitics at the end of
+the placement stage; run 02 is read on placement parasitics. No run has reached
+detailed routing, so there is no DRC count yet.
