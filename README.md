@@ -60,7 +60,7 @@ Figures come from the runs named; run records are in `runs/`.
 ## Test command
 
 ```
-signoff run signoff/int_issue.toml --only lock,design,bench,mutants
+signoff run signoff/int_issue.toml --only lock,design,bench,coverage,mutants
 ```
 
 `.ci/run` runs this, then the flow through placement (`make place`), the
