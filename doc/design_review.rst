@@ -218,3 +218,64 @@ caught).
      - low
      - Open. No simulation checks the gating.
      - none
+
+Findings of the second review
+=============================
+
+A second reading of the plan against the requirements gave four more cases.
+Each held for the plan as written. The design had already settled two of them,
+and the other two were settled in the interface and the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 19
+     - A branch waits for a queue-bound producer, enters the queue and is
+       executed by the south, which finds it mispredicted. The plan's ``wk_``
+       completion has only a fault bit, and a faulting operation is flushed
+       without retiring, so the branch itself would be squashed and the north
+       would restart at the branch.
+     - high
+     - Already handled. Each reorder entry has a branch flag written at
+       allocation. A branch reported with ``wk_fault`` is a misprediction: it
+       retires, and the flush restarts at its ``rob_id`` plus one.
+     - ``+test=flush``, branches executed by the south, mispredicted and
+       correct, against the reference model
+   * - 20
+     - A retired mispredicted branch 10 and a correct branch 10 followed by a
+       faulting operation 11 give the same retirement slots, ``rt_flush`` and
+       ``rt_flush_rob_id`` 11. The north cannot tell whether to restart on
+       the other path or to take the fault.
+     - high
+     - Fixed. ``rt_flush_cause`` gives misprediction, fault or reset with
+       every flush (*int_issue interfaces*, *Retirement*).
+     - ``+test=flush``, the cause checked on every flush and the north
+       model's restart chosen by it, and the directed pair of cases
+   * - 21
+     - Two multiplies issued in cycle c and two single-cycle operations issued
+       in c+2 are all due in c+3, and ``wk_`` has two slots. The plan gives a
+       latency per class and does not say who resolves the collision, so a
+       south with fixed pipelines loses completions and retirement hangs.
+     - medium
+     - Settled in the interface. The latencies are minimums, the partition
+       reserves no completion slot, and the south holds up to six completions
+       beyond the two reported in a cycle (*int_issue interfaces*,
+       *Completion*). The partition is correct for any latency at or above
+       the minimum.
+     - ``+test=queue``, the collision forced and shown to defer completions,
+       and the backlog figure of the random runs
+   * - 22
+     - A branch retires with ``rt_valid`` high, and its slot shows a
+       destination, a new tag and a freed tag with nothing marking them
+       unused. A north that acts on ``rt_valid`` frees a live register.
+     - high
+     - Already handled. ``rt_dst_valid`` marks the slots whose tag fields are
+       meaningful, and branches and stores retire with it low.
+     - ``+test=capacity``, branches and stores retiring in all three slots,
+       with the north model's map and free list checked

@@ -121,6 +121,7 @@ rt_new_tag       out   21    tag now committed for arch_dst, 7 bits a slot
 rt_freed_tag     out   21    tag returned to the free list, 7 bits a slot
 rt_flush         out   1     every unretired operation is squashed
 rt_flush_rob_id  out   7     ``rob_id`` at which the north restarts
+rt_flush_cause   out   2     reason for the flush, see the cause table
 ===============  ====  ====  ====================================================
 
 Up to three operations retire per cycle, oldest in slot 0. The tag fields are
@@ -128,11 +129,26 @@ meaningful only with ``rt_dst_valid``. When ``rt_flush`` is high, the slots that
 are valid in the same cycle are older than the flush and retire normally.
 
 A flush is taken at retirement. A mispredicted branch retires, and
-``rt_flush_rob_id`` is its ``rob_id`` plus one. An operation reported with a
-fault on ``wk_`` does not retire, and ``rt_flush_rob_id`` is its own ``rob_id``.
-``rt_flush`` is high for one cycle per flush. It is also high throughout a core
-reset and for four cycles after it, with ``rt_flush_rob_id`` equal to 0 and
-``rt_valid`` low.
+``rt_flush_rob_id`` is its ``rob_id`` plus one. A branch is mispredicted when a
+lane finds its outcome different from ``pred_taken``, or when the south reports
+it with ``wk_fault`` set. Any other operation reported with a fault on ``wk_``
+does not retire, and ``rt_flush_rob_id`` is its own ``rob_id``. ``rt_flush`` is
+high for one cycle per flush. It is also high throughout a core reset and for
+four cycles after it, with ``rt_flush_rob_id`` equal to 0 and ``rt_valid`` low.
+
+``rt_flush_cause`` is registered with ``rt_flush`` and is valid in the same
+cycles. It is ``00`` in every cycle in which ``rt_flush`` is low.
+
+=====  =============  ========================================================
+Cause  Name           Flush
+=====  =============  ========================================================
+00     none           ``rt_flush`` is low
+01     misprediction  a mispredicted branch retired, and the north restarts on
+                      its other path at ``rt_flush_rob_id``
+10     fault          the operation at ``rt_flush_rob_id`` faulted and did not
+                      retire
+11     reset          throughout a core reset and the four cycles after it
+=====  =============  ========================================================
 
 South edge
 ==========
@@ -208,6 +224,16 @@ those squashed by ``iss_flush``. An operation issued in cycle i completes in
 cycle i+L or later, where L is its latency from the opcode table. The bench runs
 the south at L and at L+1; the partition is correct for any latency of at least
 L.
+
+The latencies are minimums, and the partition reserves no completion slot. Two
+issues a cycle at latencies of 1 to 4 can make eight completions due in one
+cycle, and ``wk_`` carries two. The south accepts every issue and holds each
+completion that finds no slot until a later cycle, oldest first. Over any W
+cycles at most 2W+6 completions fall due, so the south must hold up to six
+completions beyond the two that it reports in a cycle. A held completion of a
+longer operation keeps its queue entry busy and its dependents waiting, which
+slows issue but loses nothing. The value of a single-cycle operation reaches the
+operations issued in the next cycle whether or not its completion is held.
 
 Lane-class operations form the single-cycle class. The partition frees a
 single-cycle operation's queue entry and wakes its dependents when it selects

@@ -81,9 +81,10 @@ which is about 920 cells an entry in the issue queue against the estimate of
 cells, so ``QUEUE_DEPTH`` is 16, the depth of the range nearest 50,000 (see
 `Depth`_).
 
-At 16 entries the RTL as built synthesizes to 63,503 cells (57,738 without
-buffers and ties), of which 6,091 are flip-flops. Synthesis maps to LVT (35.8%)
-and RVT (64.2%) cells and uses no SLVT cell. SLVT cells are used for timing
+At 16 entries the RTL as built synthesizes to 65,273 cells (60,091 without
+buffers and ties), of which 7,050 are flip-flops. The lane result copies (see
+`Ready check and bypass`_) account for 1,152 of the flip-flops. Synthesis maps
+to LVT (32.0%) and RVT (68.0%) cells and uses no SLVT cell. SLVT cells are used for timing
 repair and stay at or below 25% of all cells.
 
 Memories
@@ -193,8 +194,8 @@ cycle unless the table says otherwise.
      - R
      - destination tags of the queue entries
    * - branch outcome
-     - X1 or X2
-     - ALU
+     - X2
+     - X2 ALU
    * - set the scoreboard bit and the reorder done bit of a lane operation
      - X2
      - lane result
@@ -229,6 +230,11 @@ Without head stalls it equals the number of groups between them. The six lane
 results are the X1 and X2 result registers of lanes 0 to 2. The X1 result
 register holds the output of the X1 ALU. The X2 result register holds the result
 of whichever stage executed the operation, and drives ``res_`` in W.
+
+Each result register has a copy for every lane, and a lane's selects read only
+its own copies, so that each result bit drives loads in one lane. The X2 result
+copies load only for an operation that writes a register, and the X2 result
+register itself drives only ``res_data``.
 
 .. list-table::
    :header-rows: 1
@@ -331,6 +337,11 @@ marks its reorder entry done. A branch compares its outcome with
 ``pred_taken``, and a mismatch marks the entry done with its fault bit set,
 which retirement takes as a mispredicted branch. A slot that passes the lanes
 empty drives nothing on ``res_``.
+
+The outcome of every branch is formed by the X2 ALU. A branch that executes in
+X1 carries the operands of its X1 select into X2, so that no branch compare
+lies in the X1 bypass loop. SLT and SLTU form their results in X1 like the other
+operations.
 
 The scoreboard bit of a tag is cleared at the end of Q by the group that
 allocates it. It is set at the end of X2 by a lane result, and at the end of
@@ -531,14 +542,19 @@ registers that must be quiet in F. The other units clear their state from the
 registered flush at the end of F, and the clear has priority over any update
 computed in F.
 
+``rt_flush_cause`` is registered with the flush. It reads misprediction when the
+entry that takes the flush has its branch flag set, fault for any other entry,
+and reset during a core reset. The codes are given in *int_issue interfaces*,
+*Retirement*.
+
 =====  ===========================================================================
 Cycle  Partition
 =====  ===========================================================================
 F-1    flush decided at retirement, older entries retire, ``iss_valid``,
        ``res_valid`` and ``rn_credit`` loaded low
-F      ``rt_flush``, ``iss_flush`` and ``rt_flush_rob_id`` on the pins,
-       ``rt_valid`` shows the entries retired in F-1, ``rn_`` and ``wk_``
-       discarded, no retirement, all units cleared at the end of the cycle
+F      ``rt_flush``, ``iss_flush``, ``rt_flush_rob_id`` and ``rt_flush_cause``
+       on the pins, ``rt_valid`` shows the entries retired in F-1, ``rn_`` and
+       ``wk_`` discarded, no retirement, all units cleared at the end of the cycle
 F+1    ``rn_`` and ``wk_`` discarded, ``iss_valid``, ``res_valid``, ``rn_credit``
        and ``rt_valid`` low
 F+2    the north may send from ``rt_flush_rob_id``, the south reports no
@@ -554,8 +570,9 @@ completion on the pins in F-1 is registered and acts in F, and the clear at the
 end of F removes its effect.
 
 A core reset uses the same sequence. ``rt_flush`` and ``iss_flush`` are high
-throughout the reset and for four cycles after it, and ``rn_`` and ``wk_`` are
-discarded until the cycle after the last of them.
+throughout the reset and for four cycles after it, with ``rt_flush_cause`` set
+to reset, and ``rn_`` and ``wk_`` are discarded until the cycle after the last
+of them.
 
 Register port and counters
 ==========================
@@ -819,11 +836,11 @@ Size
 The die is a rectangle of 4.5 to 1 with its long edges north and south, sized
 for 48% utilization (cell and macro area over core area).
 
-The synthesized cells with their scan flip-flops take 7,685 um2, and the ten
+The synthesized cells with their scan flip-flops take 8,104 um2, and the ten
 macros of 6.08 by 16.8 um take 1,021 um2. The core area is then
-(7,685 + 1,021) / 0.48 = 18,140 um2, which is 228 rows of 0.27 um (61.56 um)
-by 294.68 um. With a margin of 1.08 um, and the north core edge on a common
-multiple of the row height and the M4 pitch, the die is 296.838 by 65.964 um.
+(8,104 + 1,021) / 0.48 = 19,010 um2, which is 236 rows of 0.27 um (63.72 um)
+by 298.35 um. With a margin of 1.08 um, and the north core edge on a common
+multiple of the row height and the M4 pitch, the die is 300.510 by 66.780 um.
 
 Macro row
 ---------

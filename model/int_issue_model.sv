@@ -5,6 +5,12 @@ package int_issue_model;
   localparam int EXT_FAULT_BIT = 0;
   localparam int EXT_SLOW_BIT = 1;
 
+  // rt_flush_cause codes
+  localparam logic [1:0] CAUSE_NONE = 2'b00;
+  localparam logic [1:0] CAUSE_MISPREDICT = 2'b01;
+  localparam logic [1:0] CAUSE_FAULT = 2'b10;
+  localparam logic [1:0] CAUSE_RESET = 2'b11;
+
   typedef struct {
     logic [91:0] slot;
     int          position;
@@ -157,14 +163,17 @@ package int_issue_model;
     endfunction
 
     // a flush that the oldest unretired operation, or the branch just retired, must take
-    function bit flush_expected(output logic [6:0] flush_rob_id);
+    function bit flush_expected(output logic [6:0] flush_rob_id, output logic [1:0] cause);
       flush_rob_id = '0;
+      cause = CAUSE_NONE;
       if (branch_flush_due) begin
         flush_rob_id = branch_flush_rob_id;
+        cause = CAUSE_MISPREDICT;
         return 1'b1;
       end
       if (window.size() != 0 && window[0].fault) begin
         flush_rob_id = window[0].slot[6:0];
+        cause = CAUSE_FAULT;
         return 1'b1;
       end
       return 1'b0;
@@ -207,14 +216,18 @@ package int_issue_model;
     endfunction
 
     // a flush at retirement; every operation left in the window is squashed
-    function string flush(input logic [6:0] flush_rob_id);
+    function string flush(input logic [6:0] flush_rob_id, input logic [1:0] cause);
       logic [6:0] expected;
-      if (!flush_expected(expected))
+      logic [1:0] expected_cause;
+      if (!flush_expected(expected, expected_cause))
         return $sformatf("flush at rob_id %0d, none expected (%0d outstanding, head rob_id %0d)",
                          flush_rob_id, window.size(),
                          window.size() != 0 ? window[0].slot[6:0] : 7'd0);
       if (flush_rob_id != expected)
         return $sformatf("flush at rob_id %0d, expected %0d", flush_rob_id, expected);
+      if (cause !== expected_cause)
+        return $sformatf("flush at rob_id %0d with cause %b, expected %b", flush_rob_id, cause,
+                         expected_cause);
       flushes_total++;
       branch_flush_due = 1'b0;
       window.delete();

@@ -21,6 +21,7 @@ module int_issue
   output logic [20:0]   rt_freed_tag,
   output logic          rt_flush,
   output logic [6:0]    rt_flush_rob_id,
+  output logic [1:0]    rt_flush_cause,
 
   // south: operand request and return
   output logic [5:0]    rf_src_valid,
@@ -103,8 +104,9 @@ module int_issue
   logic [2:0]                  x2_valid;
   logic [2:0]                  x2_write;
   logic [2:0][TAG_BITS-1:0]    x2_dst_tag;
-  logic [2:0][XLEN-1:0]        x1_results;
-  logic [2:0][XLEN-1:0]        x2_results;
+  logic [2:0][2:0][XLEN-1:0]   x1_copies;
+  logic [2:0][2:0][XLEN-1:0]   x2_copies;
+  logic [2:0][XLEN-1:0]        lane_result;
 
   logic [2:0]                  insert_valid;
   logic [3*SLOT_BITS-1:0]      insert_slot;
@@ -248,8 +250,19 @@ module int_issue
   );
 
   // lanes, slot k in lane k
+  // Every lane has its own copies of the six lane results, indexed producer first.
   for (genvar k = 0; k < 3; k++) begin : lane_slot
-    lane u_lane (
+    logic [2:0][XLEN-1:0] x1_results;
+    logic [2:0][XLEN-1:0] x2_results;
+
+    for (genvar producer = 0; producer < 3; producer++) begin : copy
+      assign x1_results[producer] = x1_copies[producer][k];
+      assign x2_results[producer] = x2_copies[producer][k];
+    end
+
+    lane #(
+      .LANE (k)
+    ) u_lane (
       .clk             (clk),
       .core_reset      (core_reset),
       .flush           (flush),
@@ -268,8 +281,9 @@ module int_issue
       .rf_operand      (rf_operand[2*XLEN*k +: 2*XLEN]),
       .x1_results      (x1_results),
       .x2_results      (x2_results),
-      .x1_result       (x1_results[k]),
-      .x2_result       (x2_results[k]),
+      .x1_copies       (x1_copies[k]),
+      .x2_copies       (x2_copies[k]),
+      .x2_result       (lane_result[k]),
       .r_write         (r_write[k]),
       .r_run_x2        (r_run_x2[k]),
       .r_dst_tag       (r_dst_tag[k]),
@@ -290,7 +304,7 @@ module int_issue
     );
   end
 
-  assign res_data = x2_results;
+  assign res_data = lane_result;
 
   // out-of-order queue
   issue_queue #(
@@ -338,6 +352,7 @@ module int_issue
     .rt_new_tag       (rt_new_tag),
     .rt_freed_tag     (rt_freed_tag),
     .rt_flush_rob_id  (rt_flush_rob_id),
+    .rt_flush_cause   (rt_flush_cause),
     .rob_head         (rob_head),
     .retired_count    (retired_count),
     .flush_taken      (flush_taken)

@@ -31,6 +31,12 @@ package int_issue_pkg;
   localparam int ENTRY_BITS = 5;
   localparam int XLEN = 64;
 
+  // rt_flush_cause
+  localparam logic [1:0] FLUSH_NONE = 2'b00;
+  localparam logic [1:0] FLUSH_MISPREDICT = 2'b01;
+  localparam logic [1:0] FLUSH_FAULT = 2'b10;
+  localparam logic [1:0] FLUSH_RESET = 2'b11;
+
   // lane class
   localparam logic [5:0] OP_ADD = 6'h00;
   localparam logic [5:0] OP_SUB = 6'h01;

@@ -1,6 +1,8 @@
 module lane
   import int_issue_pkg::*;
-(
+#(
+  parameter int LANE = 0
+) (
   input  logic              clk,
   input  logic              core_reset,
   input  logic              flush,
@@ -19,11 +21,12 @@ module lane
   input  logic [1:0][6:0]   select_x1,
   input  logic [1:0][6:0]   select_x2,
 
-  // operands and the six lane results
+  // operands and the six lane results, each lane reading its own copies
   input  logic [1:0][63:0]  rf_operand,
   input  logic [2:0][63:0]  x1_results,
   input  logic [2:0][63:0]  x2_results,
-  output logic [63:0]       x1_result,
+  output logic [2:0][63:0]  x1_copies,
+  output logic [2:0][63:0]  x2_copies,
   output logic [63:0]       x2_result,
 
   // stages for the ready check and the scoreboard
@@ -169,6 +172,7 @@ module lane
   logic [XLEN-1:0]       r_imm;
   logic [1:0][XLEN-1:0]  r_bypass;
   logic [1:0][XLEN-1:0]  r_operand;
+  logic                  r_branch_x1;
 
   always_ff @(posedge clk) begin
     if (core_reset || flush) begin
@@ -211,6 +215,8 @@ module lane
   assign insert_slot = r_slot;
   assign insert_hold = r_hold;
 
+  assign r_branch_x1 = r_lane && !r_run_x2 && is_branch(r_slot[OPCODE_LSB +: OPCODE_BITS]);
+
   // operand select at R
   // rf_operand arrives late in the cycle, so the lane results and the immediate are
   // merged first and the return joins at the last gate
@@ -234,7 +240,7 @@ module lane
   logic [1:0][6:0]       x1_select_x2;
   logic [1:0][XLEN-1:0]  x1_operand;
   logic [1:0][XLEN-1:0]  x1_source;
-  logic [XLEN:0]         x1_outcome;
+  logic [XLEN-1:0]       x1_value;
 
   always_ff @(posedge clk) begin
     if (core_reset || flush) begin
@@ -257,7 +263,7 @@ module lane
     x1_pred_taken <= r_slot[PRED_TAKEN_BIT];
     for (int s = 0; s < 2; s++) begin
       x1_select_x1[s] <= r_select_x1[s] & {7{r_lane}};
-      x1_select_x2[s] <= r_select_x2[s] & {7{r_lane && r_run_x2}};
+      x1_select_x2[s] <= (r_select_x2[s] & {7{r_lane && r_run_x2}}) | {r_branch_x1, 6'b0};
     end
   end
 
@@ -271,7 +277,8 @@ module lane
     end
   end
 
-  assign x1_outcome = execute(x1_control, x1_source[0], x1_source[1]);
+  // branches resolve in X2, so the taken bit is dropped here
+  assign x1_value = XLEN'(execute(x1_control, x1_source[0], x1_source[1]));
 
   // X2 stage
   logic                  x2_run_x2;
@@ -280,14 +287,13 @@ module lane
   logic [6:0]            x2_rob_id;
   logic                  x2_pred_taken;
   logic [1:0][6:0]       x2_select_x2;
-  logic                  x1_taken;
   logic                  x1_result_clock;
   logic [1:0][XLEN-1:0]  x2_operand;
   logic                  x2_operand_clock;
   logic [1:0][XLEN-1:0]  x2_source;
   logic [XLEN:0]         x2_outcome;
   logic [XLEN-1:0]       x2_value;
-  logic                  x2_taken;
+  logic                  x2_result_clock;
 
   always_ff @(posedge clk) begin
     if (core_reset || flush) begin
@@ -316,14 +322,11 @@ module lane
     .gated_clk   (x1_result_clock)
   );
 
-  always_ff @(posedge x1_result_clock) begin
-    x1_taken <= x1_outcome[XLEN];
-    x1_result <= x1_outcome[XLEN-1:0];
-  end
-
+  // A branch executed in X1 carries its operands into X2 and resolves there, which keeps
+  // the taken compare out of the X1 bypass loop.
   clock_gate x2_operand_gate (
     .clk         (clk),
-    .enable      (x1_lane && x1_run_x2),
+    .enable      (x1_lane && (x1_run_x2 || x1_branch)),
     .test_enable (scan_en),
     .gated_clk   (x2_operand_clock)
   );
@@ -343,8 +346,7 @@ module lane
   end
 
   assign x2_outcome = execute(x2_control, x2_source[0], x2_source[1]);
-  assign x2_value = x2_run_x2 ? x2_outcome[XLEN-1:0] : x1_result;
-  assign x2_taken = x2_run_x2 ? x2_outcome[XLEN] : x1_taken;
+  assign x2_value = x2_run_x2 ? x2_outcome[XLEN-1:0] : x1_results[LANE];
 
   // W: port registers, not clock gated
   always_ff @(posedge clk) begin
@@ -361,7 +363,36 @@ module lane
     x2_result <= x2_value;
     res_tag <= x2_dst_tag;
     done_rob_id <= x2_rob_id;
-    done_fault <= x2_branch && (x2_taken != x2_pred_taken);
+    done_fault <= x2_branch && (x2_outcome[XLEN] != x2_pred_taken);
+  end
+
+  // result copies, one for the selects of each lane
+  // Each result bit feeds the R, X1 and X2 selects of all three lanes. A register for each
+  // consuming lane keeps every net inside one lane, and the port register drives only the
+  // port. The keep attribute stops synthesis from merging the copies back into one register.
+  clock_gate x2_result_gate (
+    .clk         (clk),
+    .enable      (x2_write),
+    .test_enable (scan_en),
+    .gated_clk   (x2_result_clock)
+  );
+
+  for (genvar consumer = 0; consumer < 3; consumer++) begin : for_lane
+    logic [XLEN-1:0] x1_copy;
+    logic [XLEN-1:0] x2_copy;
+
+    (* keep *)
+    always_ff @(posedge x1_result_clock) begin
+      x1_copy <= x1_value;
+    end
+
+    (* keep *)
+    always_ff @(posedge x2_result_clock) begin
+      x2_copy <= x2_value;
+    end
+
+    assign x1_copies[consumer] = x1_copy;
+    assign x2_copies[consumer] = x2_copy;
   end
 
   // select codes are one-hot for the operations that use them

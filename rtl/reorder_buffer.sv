@@ -25,6 +25,7 @@ module reorder_buffer
   output logic [20:0]                 rt_new_tag,
   output logic [20:0]                 rt_freed_tag,
   output logic [ROB_ID_BITS-1:0]      rt_flush_rob_id,
+  output logic [1:0]                  rt_flush_cause,
 
   output logic [ROB_ID_BITS-1:0]      rob_head,
   output logic [1:0]                  retired_count,
@@ -292,6 +293,18 @@ module reorder_buffer
       rt_flush_rob_id <= '0;
     else if (flush_now)
       rt_flush_rob_id <= flush_rob_id;
+  end
+
+  // flush cause, registered with flush
+  always_ff @(posedge clk) begin
+    if (core_reset || (reset_hold != '0))
+      rt_flush_cause <= FLUSH_RESET;
+    else if (|(flush_at & branch))
+      rt_flush_cause <= FLUSH_MISPREDICT;
+    else if (flush_now)
+      rt_flush_cause <= FLUSH_FAULT;
+    else
+      rt_flush_cause <= FLUSH_NONE;
   end
 
 endmodule

@@ -43,6 +43,7 @@ module int_issue_tb;
   logic [20:0]  rt_freed_tag;
   logic         rt_flush;
   logic [6:0]   rt_flush_rob_id;
+  logic [1:0]   rt_flush_cause;
   logic [5:0]   rf_src_valid;
   logic [41:0]  rf_src_tag;
   logic [383:0] rf_operand = '0;
@@ -78,6 +79,7 @@ module int_issue_tb;
   localparam int MARK_CHAIN_A = 3;
   localparam int MARK_CHAIN_B = 4;
   localparam int MARK_OUTSTANDING = 5;
+  localparam int MARK_PROBE = 6;
 
   // run control
   string test_name = "workload";
@@ -105,26 +107,6 @@ module int_issue_tb;
     return int'($urandom % 100) < percent;
   endfunction
 
-  // operation bookkeeping, one record per renamed operation
-  typedef struct {
-    prediction_t p;
-    int sent_cycle;
-    int write_count;
-    int write_cycle;
-    int issue_count;
-    int issue_cycle;
-    int complete_cycle;
-    int expect_lane;
-    int mark;
-    bit ready_at_send;
-    bit squashed;
-    bit retired;
-  } op_state_t;
-
-  op_state_t ops[$];
-  int rob_owner[ROB_ENTRIES];
-  int tag_owner[TAGS];
-
   // script templates for the north
   typedef struct {
     logic [5:0]  opcode;
@@ -141,6 +123,27 @@ module int_issue_tb;
     int          expect_lane;
     int          mark;
   } template_t;
+
+  // operation bookkeeping, one record per renamed operation
+  typedef struct {
+    prediction_t p;
+    template_t source;
+    int sent_cycle;
+    int write_count;
+    int write_cycle;
+    int issue_count;
+    int issue_cycle;
+    int complete_cycle;
+    int expect_lane;
+    int mark;
+    bit ready_at_send;
+    bit squashed;
+    bit retired;
+  } op_state_t;
+
+  op_state_t ops[$];
+  int rob_owner[ROB_ENTRIES];
+  int tag_owner[TAGS];
 
   template_t script[$];
 
@@ -181,6 +184,11 @@ module int_issue_tb;
   int max_outstanding = 0;
   int reused_tags = 0;
   int restart_tags[$];
+  int architectural_registers = 0;
+  int no_dst_retired[3] = '{0, 0, 0};
+  logic [6:0] flush_log_rob[$];
+  logic [1:0] flush_log_cause[$];
+  int resent_total = 0;
 
   // random mix, percent
   int mix_load = 12;
@@ -221,6 +229,9 @@ module int_issue_tb;
   bit iss_flush_last = 1'b0;
   int reports_in_flush_cycle = 0;
   int reports_after_flush_cycle = 0;
+  int south_deferred = 0;
+  int south_backlog = 0;
+  int south_backlog_max = 0;
 
   // measurement windows
   bit measure = 1'b0;
@@ -237,10 +248,12 @@ module int_issue_tb;
   int trace_to = -1;
   int chain_issue_cycle[$];
   int chain_issue_mark[$];
+  int probe_seq[$];
 
   // north
 
   function automatic void north_init();
+    architectural_registers = 32;
     for (int r = 0; r < 32; r++) begin
       spec_map[r] = r;
       commit_map[r] = r;
@@ -419,8 +432,11 @@ module int_issue_tb;
       r.complete_cycle = -1;
       r.expect_lane = t.expect_lane;
       r.mark = t.mark;
+      r.source = t;
       if (t.mark == MARK_OUTSTANDING)
         marked_seq = seq;
+      if (t.mark == MARK_PROBE)
+        probe_seq.push_back(seq);
       ops.push_back(r);
       candidate_seq[k] = seq;
     end
@@ -512,6 +528,20 @@ module int_issue_tb;
     next_rob = rob_id;
     candidate_valid = 1'b0;
     recent_dst.delete();
+  endfunction
+
+  // with nothing in flight every tag is either committed or free, exactly once
+  function automatic void check_north_state();
+    int tags[$];
+    tags = free_list;
+    if (tags.size() != TAGS - 32)
+      fail($sformatf("free list holds %0d tags with nothing in flight", tags.size()));
+    for (int r = 0; r < architectural_registers; r++)
+      tags.push_back(commit_map[r]);
+    tags.sort();
+    foreach (tags[i])
+      if (i > 0 && tags[i] == tags[i - 1])
+        fail($sformatf("tag %0d held twice by the committed map and the free list", tags[i]));
   endfunction
 
   // south
@@ -702,6 +732,8 @@ module int_issue_tb;
           best = i;
       if (best < 0)
         break;
+      if (south_pending[best].due < now + 1)
+        south_deferred++;
       wk_driven.push_back(south_pending[best]);
       valid[k] = 1'b1;
       entry_valid[k] = south_pending[best].multi;
@@ -712,6 +744,12 @@ module int_issue_tb;
       fault[k] = south_pending[best].fault;
       south_pending.delete(best);
     end
+    south_backlog = 0;
+    foreach (south_pending[i])
+      if (south_pending[i].due <= now + 1)
+        south_backlog++;
+    if (south_backlog > south_backlog_max)
+      south_backlog_max = south_backlog;
     wk_valid <= valid;
     wk_entry_valid <= entry_valid;
     wk_entry <= entry;
@@ -761,6 +799,19 @@ module int_issue_tb;
     end
     if (reset_rise_cycle >= 0 && now == reset_rise_cycle + 8 && rt_flush)
       fail("rt_flush still high eight cycles after the core reset was released");
+
+    // flush cause
+    if (rt_flush === 1'b0 && rt_flush_cause !== CAUSE_NONE)
+      fail($sformatf("rt_flush_cause %b while rt_flush is low", rt_flush_cause));
+    if (reset_hold(now) && rt_flush_cause !== CAUSE_RESET)
+      fail($sformatf("rt_flush_cause %b during the core reset, expected %b", rt_flush_cause,
+                     CAUSE_RESET));
+    if (rt_flush === 1'b1 && reset_window && reset_rise_cycle >= 0 && now > reset_rise_cycle &&
+        rt_flush_cause !== CAUSE_RESET)
+      fail($sformatf("rt_flush_cause %b after the core reset, expected %b", rt_flush_cause,
+                     CAUSE_RESET));
+    if ($isunknown(rt_flush_cause))
+      fail("rt_flush_cause unknown after reset");
   endfunction
 
   function automatic void check_results(input int now);
@@ -844,33 +895,51 @@ module int_issue_tb;
       if (measure)
         measure_retired++;
       last_progress = now;
+      if (!rt_dst_valid[k])
+        no_dst_retired[k]++;
       if (!north_rst) begin
         outstanding--;
-        if (p.slot[DST_VALID_BIT]) begin
-          commit_map[p.slot[ARCH_DST_LSB +: ARCH_DST_BITS]] = p.slot[DST_TAG_LSB +: TAG_BITS];
-          free_list.push_back(int'(p.slot[FREED_TAG_LSB +: TAG_BITS]));
+        if (rt_dst_valid[k]) begin
+          commit_map[rt_arch_dst[5 * k +: 5]] = int'(rt_new_tag[7 * k +: 7]);
+          free_list.push_back(int'(rt_freed_tag[7 * k +: 7]));
         end
       end
     end
   endfunction
 
   function automatic void take_flush(input int now);
+    template_t again[$];
     if (rt_flush !== 1'b1)
       return;
     last_progress = now;
     squash_window();
     if (!reset_window) begin
       string message;
-      message = model.flush(rt_flush_rob_id);
+      if (rt_flush_cause === CAUSE_FAULT)
+        foreach (model.window[i]) begin
+          template_t t;
+          t = ops[model.window[i].serial].source;
+          t.gap = 0;
+          if (i == 0)
+            t.fault = 1'b0;
+          again.push_back(t);
+        end
+      message = model.flush(rt_flush_rob_id, rt_flush_cause);
       if (message != "")
         fail(message);
       total_flushes++;
+      flush_log_rob.push_back(rt_flush_rob_id);
+      flush_log_cause.push_back(rt_flush_cause);
       counter_ref[2].known = 1'b0;
       counter_ref[3].known = 1'b0;
     end
     model.squash_all();
-    if (!north_rst)
+    if (!north_rst) begin
       north_restart(rt_flush_rob_id);
+      for (int i = again.size() - 1; i >= 0; i--)
+        script.push_front(again[i]);
+      resent_total += again.size();
+    end
   endfunction
 
   function automatic string describe(input logic [91:0] s);
@@ -987,6 +1056,7 @@ module int_issue_tb;
   localparam int CHECK_EXACT = 1;
   localparam int CHECK_COUNTER = 2;
   localparam int CHECK_EITHER = 3;
+  localparam int CHECK_PROMPT = 4;
 
   typedef struct {
     logic [31:0] base;
@@ -1003,6 +1073,7 @@ module int_issue_tb;
   logic [31:0] register_data;
   realtime register_request_time;
   int register_request_cycle;
+  int register_capture_cycle;
 
   function automatic longint counter_events(input int index);
     case (index)
@@ -1057,6 +1128,8 @@ module int_issue_tb;
     do begin
       @(posedge cfg_clk);
       waited++;
+      if (waited == 1)
+        register_capture_cycle = cycle;
       if (cfg_rst_n !== 1'b1) begin
         cfg_req = 1'b0;
         register_aborted++;
@@ -1100,6 +1173,19 @@ module int_issue_tb;
           if (data !== request.expect_a && data !== request.expect_b)
             fail($sformatf("register %h read %h across a core reset, expected %h or %h",
                            request.addr, data, request.expect_a, request.expect_b));
+        // the access is made once, as the request crosses, and not again before the acknowledge
+        CHECK_PROMPT: begin
+          logic [31:0] low;
+          logic [31:0] span;
+          low = counter_ref[index].base + 32'(longint'(register_capture_cycle) -
+                                              counter_ref[index].events_high);
+          span = 32'(6 + counter_ref[index].events_high - counter_ref[index].events_low);
+          if (index != 1 || !counter_ref[index].known)
+            fail("prompt register check needs CYCLES counted from the core reset");
+          else if (data - low > span)
+            fail($sformatf("CYCLES read %0d, expected %0d to %0d for an access as the request crosses",
+                           data, low, low + span));
+        end
         CHECK_COUNTER:
           if (index == 0) begin
             if (data !== {31'd0, lane_disable_state})
@@ -1205,7 +1291,9 @@ module int_issue_tb;
     if (!north_rst && credits != 32)
       fail($sformatf("%0d row credits held by the north after the partition drained", credits));
     if (!north_rst)
-      foreach (commit_map[r])
+      check_north_state();
+    if (!north_rst)
+      for (int r = 0; r < architectural_registers; r++)
         if (regfile[commit_map[r]] !== model.tag_value[commit_map[r]])
           fail($sformatf("architectural register %0d (tag %0d) holds %h, expected %h", r,
                          commit_map[r], regfile[commit_map[r]], model.tag_value[commit_map[r]]));
@@ -1270,6 +1358,10 @@ module int_issue_tb;
   endtask
 
   function automatic void finish_test();
+    $display("south completions deferred %0d, largest backlog %0d", south_deferred,
+             south_backlog_max);
+    if (test_name == "random")
+      $display("FIGURE south_completion_backlog_max %0d", south_backlog_max);
     $display("FIGURE cycles %0d", cycle);
     $display("retired %0d, flushes %0d, issued %0d, sent %0d", total_retired, total_flushes,
              total_issues, total_sent);
@@ -1396,6 +1488,33 @@ module int_issue_tb;
                  branch(OP_BNE, base_reg(), base_reg(), 1'b0), size);
   endfunction
 
+  function automatic template_t probe(input template_t t);
+    template_t marked;
+    marked = t;
+    marked.mark = MARK_PROBE;
+    return marked;
+  endfunction
+
+  function automatic template_t store(input int src1, input int src2);
+    template_t t;
+    t = alu(OP_STORE, -1, src1, src2);
+    t.use_imm = 1'b1;
+    return t;
+  endfunction
+
+  // correctly predicted branches until the next operation takes the given rob_id
+  task automatic pad_to_rob(input logic [6:0] rob);
+    int count;
+    wait_drained();
+    count = int'(7'(rob - next_rob));
+    while (count >= 3) begin
+      push_branches(1, 3);
+      count -= 3;
+    end
+    if (count > 0)
+      push_branches(1, count);
+  endtask
+
   task automatic set_lane_disable(input bit value);
     register_write(ADDR_CONTROL, {31'd0, value});
     register_read(ADDR_CONTROL, CHECK_EXACT, {31'd0, value});
@@ -1442,6 +1561,11 @@ module int_issue_tb;
     real lane_rate;
     real retire_rate;
     real issue_rate;
+
+    // a read of CYCLES, counted from the core reset, made as the request crosses
+    wait_cycles(60);
+    register_read(ADDR_CYCLES, CHECK_PROMPT);
+    wait_registers();
 
     // empty front queue to res_
     worst = 0;
@@ -1709,6 +1833,10 @@ module int_issue_tb;
     check_chain(MARK_CHAIN_B, "second of two queue chains");
     set_lane_disable(1'b0);
 
+    test_completion_collision();
+    test_insert_meets_select();
+    test_select_pairs();
+
     // queue chains behind a load, and multiply and load chains
     for (int mode = 0; mode < 2; mode++) begin
       latency_mode = mode;
@@ -1724,6 +1852,171 @@ module int_issue_tb;
     end
     latency_mode = 0;
     read_all_counters();
+  endtask
+
+  // Two multiplies issued in cycle c and two single-cycle operations issued in c+2 all fall due
+  // in c+3, and wk_ has two slots.
+  task automatic test_completion_collision();
+    int deferred_before;
+    int backlog_before;
+    set_lane_disable(1'b1);
+    latency_mode = 0;
+    wait_drained();
+    probe_seq.delete();
+    deferred_before = south_deferred;
+    backlog_before = south_backlog_max;
+    south_backlog_max = 0;
+    push_group(probe(mul(fresh(), base_reg(), base_reg())),
+               probe(mul(fresh(), base_reg(), base_reg())), .size(2));
+    push_group(mul(fresh(), base_reg(), base_reg()), mul(fresh(), base_reg(), base_reg()),
+               .size(2));
+    push_group(probe(alu(OP_ADD, fresh(), base_reg(), base_reg())),
+               probe(alu(OP_XOR, fresh(), base_reg(), base_reg())), .size(2));
+    wait_drained();
+    set_lane_disable(1'b0);
+    if (probe_seq.size() != 4 || ops[probe_seq[0]].issue_cycle != ops[probe_seq[1]].issue_cycle ||
+        ops[probe_seq[2]].issue_cycle != ops[probe_seq[3]].issue_cycle ||
+        ops[probe_seq[2]].issue_cycle != ops[probe_seq[0]].issue_cycle + 2)
+      fail("completion collision case did not issue two multiplies in cycle c and two single-cycle operations in c+2");
+    $display("completion collision: %0d completions deferred, backlog %0d",
+             south_deferred - deferred_before, south_backlog_max);
+    if (south_deferred == deferred_before)
+      fail("completion collision case deferred no completion");
+    if (backlog_before > south_backlog_max)
+      south_backlog_max = backlog_before;
+  endtask
+
+  // An operation written into the queue in the cycle in which its single-cycle producer in
+  // entry k is selected must be ready in the next cycle.
+  task automatic test_insert_meets_select();
+    int late;
+    set_lane_disable(1'b1);
+    slow_cycles = 40;
+    late = 0;
+    cases.delete();
+    for (int k = 0; k <= 12; k++)
+      cases.push_back('{k, 0, 0, 0, 0, 0});
+    foreach (cases[c]) begin
+      template_t fill[$];
+      int k;
+      int loaded;
+      int produced;
+      k = cases[c].distance;
+      wait_drained();
+      probe_seq.delete();
+      loaded = fresh();
+      if (k > 0)
+        fill.push_back(load(loaded, base_reg(), 1'b1));
+      for (int i = 1; i < k; i++)
+        fill.push_back(mul(fresh(), loaded, base_reg()));
+      while (fill.size() != 0) begin
+        template_t g[3];
+        int size;
+        size = fill.size() < 3 ? fill.size() : 3;
+        for (int i = 0; i < size; i++)
+          g[i] = fill.pop_front();
+        push_group(g[0], g[1], g[2], size);
+      end
+      produced = fresh();
+      push_group(probe(alu(OP_ADD, produced, base_reg(), base_reg())), .size(1));
+      push_group(probe(alu(OP_SUB, fresh(), produced, base_reg())), .size(1));
+      wait_drained();
+      if (probe_seq.size() != 2 ||
+          ops[probe_seq[1]].issue_cycle != ops[probe_seq[0]].issue_cycle + 1) begin
+        late++;
+        fail($sformatf("consumer written as its producer in entry %0d was selected did not issue in the next cycle",
+                       k));
+      end
+    end
+    set_lane_disable(1'b0);
+    $display("insert meets select: 13 entry positions, %0d late", late);
+  endtask
+
+  // Entries a and b wake in one cycle with no other entry ready, so both issue together and
+  // entry a takes slot 0.
+  task automatic test_select_pairs();
+    int pairs;
+    int split;
+    slow_cycles = 24;
+    pairs = 0;
+    split = 0;
+    cases.delete();
+    for (int a = 2; a < 12; a++)
+      for (int b = a + 1; b <= 12; b++)
+        cases.push_back('{0, 0, a, b, 0, 0});
+    foreach (cases[c]) begin
+        template_t order[$];
+        int loaded;
+        int product;
+        int a;
+        int b;
+        a = cases[c].producer;
+        b = cases[c].consumer;
+        wait_drained();
+        probe_seq.delete();
+        loaded = fresh();
+        product = fresh();
+        order.push_back(load(loaded, base_reg(), 1'b1));
+        order.push_back(mul(product, base_reg(), base_reg()));
+        for (int e = 2; e <= b; e++)
+          if (e == a || e == b)
+            order.push_back(probe(alu(e == a ? OP_ADD : OP_XOR, fresh(), product, base_reg())));
+          else
+            order.push_back(mul(fresh(), loaded, base_reg()));
+        while (order.size() != 0) begin
+          template_t g[3];
+          int size;
+          size = order.size() < 3 ? order.size() : 3;
+          for (int i = 0; i < size; i++)
+            g[i] = order.pop_front();
+          push_group(g[0], g[1], g[2], size);
+        end
+        wait_drained();
+        pairs++;
+        if (probe_seq.size() != 2 ||
+            ops[probe_seq[0]].issue_cycle != ops[probe_seq[1]].issue_cycle) begin
+          split++;
+          fail($sformatf("queue entries %0d and %0d woke together but issued in cycles %0d and %0d",
+                         a, b, ops[probe_seq[0]].issue_cycle, ops[probe_seq[1]].issue_cycle));
+        end
+    end
+    $display("select pairs: %0d pairs of entries, %0d not issued together", pairs, split);
+  endtask
+
+  // Branches and stores retire with rt_dst_valid low in every slot and leave the north's
+  // committed map and free list as they were.
+  task automatic test_no_destination();
+    int committed[32];
+    int free_before[$];
+    int slots_before[3];
+    wait_drained();
+    committed = commit_map;
+    free_before = free_list;
+    slots_before = no_dst_retired;
+    cases.delete();
+    for (int g = 0; g < 24; g++)
+      cases.push_back('{g % 4, 0, 0, 0, 0, 0});
+    foreach (cases[g])
+      case (cases[g].distance)
+        0: push_group(store(base_reg(), base_reg()), branch(OP_BEQ, base_reg(), base_reg(), 1'b0),
+                      store(base_reg(), base_reg()));
+        1: push_group(branch(OP_BNE, base_reg(), base_reg(), 1'b0), store(base_reg(), base_reg()),
+                      branch(OP_BLT, base_reg(), base_reg(), 1'b0));
+        2: push_group(store(base_reg(), base_reg()), store(base_reg(), base_reg()),
+                      store(base_reg(), base_reg()));
+        default: push_branches(1, 3);
+      endcase
+    wait_drained();
+    if (commit_map != committed)
+      fail("retiring branches and stores changed the committed map");
+    if (free_list != free_before)
+      fail("retiring branches and stores changed the free list");
+    for (int k = 0; k < 3; k++)
+      if (no_dst_retired[k] == slots_before[k])
+        fail($sformatf("no operation without a destination retired in rt_ slot %0d", k));
+    $display("operations without a destination retired per slot: %0d %0d %0d",
+             no_dst_retired[0] - slots_before[0], no_dst_retired[1] - slots_before[1],
+             no_dst_retired[2] - slots_before[2]);
   endtask
 
   task automatic test_capacity();
@@ -1818,6 +2111,8 @@ module int_issue_tb;
     wait_drained();
     set_lane_disable(1'b0);
 
+    test_no_destination();
+
     // empty again
     measure_latency(latency);
     $display("latency into an empty front queue after the stalls: %0d", latency);
@@ -1888,6 +2183,9 @@ module int_issue_tb;
     end
     push_independent(4);
     wait_drained();
+
+    test_south_branch();
+    test_flush_cause();
 
     // random flushes
     mix_mispredict = 40;
@@ -1962,6 +2260,100 @@ module int_issue_tb;
       register_read(ADDR_ISSUES);
       wait_registers();
     end
+  endtask
+
+  // A branch that waits for a queue-bound producer is executed by the south, which reports a
+  // misprediction as a fault on wk_.
+  task automatic test_south_branch();
+    logic [5:0] opcodes[4];
+    int cases;
+    opcodes = '{OP_BLTU, OP_BNE, OP_BGE, OP_BEQ};
+    cases = 0;
+    flush_cases.delete();
+    for (int mode = 0; mode < 2; mode++)
+      for (int kind = 0; kind < 2; kind++)
+        for (int position = 0; position < 3; position++)
+          for (int mispredict = 0; mispredict < 2; mispredict++)
+            flush_cases.push_back('{kind, position, mispredict, mode});
+    foreach (flush_cases[i]) begin
+            template_t g[3];
+            int produced;
+            int flushes_before;
+            int seq;
+            int kind;
+            int position;
+            int mispredict;
+            kind = flush_cases[i].kind;
+            position = flush_cases[i].position;
+            mispredict = flush_cases[i].tail;
+            latency_mode = flush_cases[i].mode;
+            wait_drained();
+            probe_seq.delete();
+            flushes_before = flush_log_rob.size();
+            produced = fresh();
+            push_group(kind == 0 ? load(produced, base_reg()) :
+                                   mul(produced, base_reg(), base_reg()), .size(1));
+            for (int k = 0; k < 3; k++)
+              g[k] = filler();
+            g[position] = probe(branch(opcodes[(position + kind) % 4], produced, base_reg(),
+                                       mispredict[0]));
+            push_group(g[0], g[1], g[2]);
+            push_independent(3);
+            wait_drained();
+            if (probe_seq.size() != 1) begin
+              fail("south branch case lost its branch");
+              continue;
+            end
+            seq = probe_seq[0];
+            if (ops[seq].issue_count != 1 || !ops[seq].retired)
+              fail($sformatf("branch rob_id %0d: issued %0d times on iss_, retired %0d",
+                             ops[seq].p.slot[6:0], ops[seq].issue_count, ops[seq].retired));
+            if (mispredict != 0) begin
+              if (flush_log_rob.size() != flushes_before + 1 ||
+                  flush_log_rob[flushes_before] != ops[seq].p.slot[6:0] + 7'd1 ||
+                  flush_log_cause[flushes_before] != CAUSE_MISPREDICT)
+                fail($sformatf("mispredicted south branch rob_id %0d took no misprediction flush at rob_id %0d",
+                               ops[seq].p.slot[6:0], ops[seq].p.slot[6:0] + 7'd1));
+              else if (seq + 1 < ops.size() && !ops[seq + 1].squashed)
+                fail($sformatf("operation after the mispredicted south branch rob_id %0d survived",
+                               ops[seq].p.slot[6:0]));
+            end else if (flush_log_rob.size() != flushes_before) begin
+              fail($sformatf("correctly predicted south branch rob_id %0d took a flush",
+                             ops[seq].p.slot[6:0]));
+            end
+            cases++;
+    end
+    latency_mode = 0;
+    $display("south branches: %0d cases, issued on iss_ and retired", cases);
+  endtask
+
+  // The same restart rob_id from a mispredicted branch and from a faulting operation behind a
+  // correct branch, told apart by the cause.
+  task automatic test_flush_cause();
+    int flushes_before;
+    template_t faulting;
+
+    pad_to_rob(7'd10);
+    flushes_before = flush_log_rob.size();
+    push_group(branch(OP_BEQ, base_reg(), base_reg(), 1'b1), filler(), filler());
+    wait_drained();
+    if (flush_log_rob.size() != flushes_before + 1 || flush_log_rob[flushes_before] != 7'd11 ||
+        flush_log_cause[flushes_before] != CAUSE_MISPREDICT)
+      fail("mispredicted branch at rob_id 10 did not flush at rob_id 11 as a misprediction");
+
+    pad_to_rob(7'd10);
+    probe_seq.delete();
+    flushes_before = flush_log_rob.size();
+    faulting = probe(load(fresh(), base_reg(), 1'b0, 1'b1));
+    push_group(branch(OP_BNE, base_reg(), base_reg(), 1'b0), faulting, filler());
+    wait_drained();
+    if (flush_log_rob.size() != flushes_before + 1 || flush_log_rob[flushes_before] != 7'd11 ||
+        flush_log_cause[flushes_before] != CAUSE_FAULT)
+      fail("faulting load at rob_id 11 did not flush at rob_id 11 as a fault");
+    if (probe_seq.size() != 2 || !ops[probe_seq[0]].squashed || !ops[probe_seq[1]].retired ||
+        ops[probe_seq[1]].p.slot[6:0] != 7'd11)
+      fail("the north did not send the faulting load again at rob_id 11");
+    $display("flush causes at rob_id 11: misprediction and fault");
   endtask
 
   task automatic test_register_sweep();
