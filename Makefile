@@ -15,6 +15,10 @@ floorplan_inputs    = $(B)/2_scan.odb flow/floorplan.tcl
 pdn_inputs          = $(B)/3_floorplan.odb flow/pdn.tcl
 global_place_inputs = $(B)/4_pdn.odb flow/global_place.tcl $(sort $(wildcard constraints/*.sdc))
 place_inputs        = $(B)/5_1_global_place.odb flow/place.tcl flow/scan_stitch.tcl design.json $(sort $(wildcard constraints/*.sdc))
+cts_inputs          = $(B)/5_place.odb flow/cts.tcl flow/corners.tcl $(sort $(wildcard constraints/*.sdc))
+global_route_inputs = $(B)/6_cts.odb flow/global_route.tcl flow/corners.tcl $(sort $(wildcard constraints/*.sdc))
+detail_route_inputs = $(B)/7_global_route.odb flow/detail_route.tcl flow/corners.tcl $(sort $(wildcard constraints/*.sdc))
+finish_inputs       = $(B)/8_detail_route.odb flow/finish.tcl flow/gds.py flow/corners.tcl $(sort $(wildcard constraints/*.sdc))
 
 synth_settings        = design kit synthesis
 scan_settings         = design kit scan
@@ -22,10 +26,14 @@ floorplan_settings    = design kit floorplan
 pdn_settings          = design kit pdn
 global_place_settings = design kit floorplan placement
 place_settings        = design kit floorplan scan placement
+cts_settings          = design kit placement clock_tree
+global_route_settings = design kit placement clock_tree routing
+detail_route_settings = design kit placement clock_tree routing finish
+finish_settings       = design kit placement clock_tree routing finish
 
-STAGES = synth scan floorplan pdn global_place place
+STAGES = synth scan floorplan pdn global_place place cts global_route detail_route finish
 
-.PHONY: all synth scan floorplan pdn global_place place check-floorplan check-floorplan-bad flow-check image early clean FORCE
+.PHONY: all synth scan floorplan pdn global_place place cts global_route detail_route finish check-floorplan check-floorplan-bad flow-check image early views signoff handoff clean FORCE
 
 all: place
 
@@ -35,6 +43,10 @@ floorplan: $(B)/3_floorplan.odb
 pdn: $(B)/4_pdn.odb
 global_place: $(B)/5_1_global_place.odb
 place: $(B)/5_place.odb
+cts: $(B)/6_cts.odb
+global_route: $(B)/7_global_route.odb
+detail_route: $(B)/8_detail_route.odb
+finish: $(B)/9_final.gds
 
 $(B):
 	mkdir -p $@
@@ -66,6 +78,23 @@ $(B)/5_1_global_place.odb: $(B)/global_place.inputs
 $(B)/5_place.odb: $(B)/place.inputs
 	$(OPENROAD) flow/place.tcl 2>&1 | tee $(B)/5_place.log
 
+$(B)/6_cts.odb: $(B)/cts.inputs
+	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(B)/6_cts.log
+
+$(B)/7_global_route.odb: $(B)/global_route.inputs
+	$(OPENROAD) flow/global_route.tcl 2>&1 | tee $(B)/7_global_route.log
+
+$(B)/8_detail_route.odb: $(B)/detail_route.inputs
+	$(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(B)/8_detail_route.log
+
+$(B)/9_final.odb: $(B)/finish.inputs
+	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(B)/9_final.log
+
+$(B)/9_final.def $(B)/9_final.v: $(B)/9_final.odb
+
+$(B)/9_final.gds: $(B)/9_final.odb flow/gds.py
+	klayout -zz -r flow/gds.py -rd def_file=$(B)/9_final.def -rd gds_file=$@ -rd top=$(DESIGN) 2>&1 | tee $(B)/9_final.gds.log
+
 # checks
 check-floorplan: $(B)/3_floorplan.odb $(B)/5_place.odb
 	$(OPENROAD) flow/check_floorplan.tcl 2>&1 | tee $(B)/check_floorplan.log
@@ -92,6 +121,47 @@ $(B)/5_place.png: $(B)/5_place.odb flow/image.py
 
 early: $(B)/5_place.odb
 	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(NUM_THREADS) --early $(B)/5_place.odb --out build/signoff_early
+
+# sign-off
+# The macro's run-time view for power (see signoff/int_issue.toml).
+views: $(B)/views/fakeregfile_32x46.lib
+
+$(B)/views/fakeregfile_32x46.lib: flow/macro_view.py $(PLATFORM_DIR)/lib/NLDM/fakeregfile_32x46.lib
+	mkdir -p $(@D)
+	$(PYTHON) flow/macro_view.py $(PLATFORM_DIR)/lib/NLDM/fakeregfile_32x46.lib $@
+
+signoff: $(B)/9_final.gds $(B)/views/fakeregfile_32x46.lib
+	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(NUM_THREADS) --out build/signoff/$(DESIGN)
+
+# hand-off views, one openroad session each
+HANDOFF_VIEWS = lef lib_ss lib_tt lib_ff sdc
+HANDOFF = $(B)/handoff
+
+handoff: $(HANDOFF)/$(DESIGN).lef $(foreach corner,SS TT FF,$(HANDOFF)/$(DESIGN)_$(corner).lib) $(HANDOFF)/$(DESIGN).sdc \
+         $(HANDOFF)/$(DESIGN).gds $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN).spef
+
+$(HANDOFF)/$(DESIGN).lef: $(B)/9_final.odb flow/handoff.tcl
+	VIEW=lef $(OPENROAD) flow/handoff.tcl 2>&1 | tee $(B)/handoff_lef.log
+
+$(HANDOFF)/$(DESIGN)_%.lib: $(B)/9_final.odb flow/handoff.tcl $(sort $(wildcard constraints/*.sdc))
+	VIEW=lib_$* $(OPENROAD) flow/handoff.tcl 2>&1 | tee $(B)/handoff_lib_$*.log
+
+$(HANDOFF)/$(DESIGN).sdc: $(B)/9_final.odb flow/handoff.tcl $(sort $(wildcard constraints/*.sdc))
+	VIEW=sdc $(OPENROAD) flow/handoff.tcl 2>&1 | tee $(B)/handoff_sdc.log
+
+$(HANDOFF)/$(DESIGN).gds: $(B)/9_final.gds
+	mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/$(DESIGN).v: $(B)/9_final.odb
+	mkdir -p $(@D)
+	cp $(B)/9_final.v $@
+
+$(HANDOFF)/$(DESIGN).spef: $(B)/9_final.odb
+	mkdir -p $(@D)
+	cp $(B)/9_final.spef $@
+
+include checks/checks.mk
 
 clean:
 	rm -rf $(B)

@@ -16,5 +16,9 @@ set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_32x46]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_32x46]
 
 # port drive and load
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# Hand-off timing views leave the driver out, because write_timing_model
+# counts the clock port's driver into every arc of the view.
+if {![info exists ::handoff_view] || !$::handoff_view} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 5 [get_ports *]

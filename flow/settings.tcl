@@ -81,3 +81,38 @@ set placement(repair_passes) 100
 set placement(min_layer) M2
 set placement(max_layer) M7
 set placement(layer_adjustment) {M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.1 M7 0.1}
+
+# clock tree
+set clock_tree(corners) {slow fast}
+set clock_tree(wire_layer) M5
+set clock_tree(min_layer) M4
+set clock_tree(buffers) {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_tree(root_buffer) BUFx16f_ASAP7_75t_L
+set clock_tree(cluster_size) 20
+set clock_tree(cluster_diameter) 40
+set clock_tree(macro_buffer) BUFx12_ASAP7_75t_L
+set clock_tree(macro_clock_pins) {wclk rclk}
+set clock_tree(port_patterns) {rn_* rt_* rf_* res_* iss_* wk_*}
+set clock_tree(setup_margin) 50
+set clock_tree(hold_margin) 5
+set clock_tree(hold_buffer) BUFx2_ASAP7_75t_R
+set clock_tree(repair_passes) 100
+
+# routing
+set routing(corners) {slow fast}
+set routing(setup_margin) 20
+set routing(hold_margin) 5
+set routing(repair_passes) 50
+set routing(antenna_iterations) 5
+set routing(end_iteration) 64
+
+# finish
+set finish(corners) {slow typical fast}
+set finish(fill_cells) {}
+foreach flavour {R L SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend finish(fill_cells) ${cell}_ASAP7_75t_$flavour
+  }
+}
+set finish(physical_cells) {TAPCELL_* FILLER* DECAP*}
+set finish(rc_rules) $kit(dir)/rcx_patterns.rules

@@ -3,12 +3,16 @@ design = "design.json"
 
 [files]
 synth = "build/int_issue/1_synth.v"
-odb = "build/int_issue/6_final.odb"
-gds = "build/int_issue/6_final.gds"
+odb = "build/int_issue/9_final.odb"
+gds = "build/int_issue/9_final.gds"
 
+# The run-time view is the kit's view without internal and leakage power, so
+# that each macro counts with the specification's 2.0 mW alone. make views
+# writes it with flow/macro_view.py.
 [[macro]]
 name = "fakeregfile_32x46"
 model = ["sim/fakeregfile_32x46.sv"]
+lib = { slow = "build/int_issue/views/fakeregfile_32x46.lib", typical = "build/int_issue/views/fakeregfile_32x46.lib", fast = "build/int_issue/views/fakeregfile_32x46.lib" }
 
 [[mode]]
 name = "func"

@@ -1,0 +1,33 @@
+source flow/settings.tcl
+
+read_db $design(build)/8_detail_route.odb
+set block [ord::get_db_block]
+set corners $finish(corners)
+source flow/corners.tcl
+set ::clock_tree_built 1
+read_sdc $design(sdc)
+
+# fill check
+filler_placement $finish(fill_cells)
+global_connect
+check_placement -verbose
+
+# views
+# The database and DEF are written before extraction, which drops the
+# router's patches.
+write_db $design(build)/9_final.odb
+write_def $design(build)/9_final.def
+write_verilog -remove_cells $finish(physical_cells) $design(build)/9_final.v
+
+# timing on extracted parasitics
+extract_parasitics -ext_model_file $finish(rc_rules)
+write_spef $design(build)/9_final.spef
+foreach corner {slow typical fast} {
+  read_spef -corner $corner $design(build)/9_final.spef
+}
+
+utl::teeFileBegin $design(build)/9_final.rpt
+puts "final timing with extracted parasitics"
+report_stage
+check_antennas
+utl::teeFileEnd

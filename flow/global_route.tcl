@@ -1,0 +1,46 @@
+source flow/settings.tcl
+
+read_db $design(build)/6_cts.odb
+set block [ord::get_db_block]
+set corners $routing(corners)
+source flow/corners.tcl
+set ::clock_tree_built 1
+read_sdc $design(sdc)
+set_dont_use $placement(dont_use)
+
+# global route
+foreach {layer adjustment} $placement(layer_adjustment) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -verbose -congestion_report_file $design(build)/7_global_route.congestion.rpt
+
+utl::teeFileBegin $design(build)/7_global_route.rpt
+puts "global route, before timing repair"
+estimate_parasitics -global_routing
+report_tns -digits 1
+report_wns -digits 1
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+utl::teeFileEnd
+
+# timing repair on global-route parasitics
+repair_design
+repair_timing -setup -setup_margin $routing(setup_margin) -max_passes $routing(repair_passes)
+repair_timing -hold -hold_margin $routing(hold_margin)
+global_route -start_incremental
+detailed_placement
+global_connect
+global_route -end_incremental -verbose -congestion_report_file $design(build)/7_global_route.congestion.rpt
+
+# antennas
+repair_antennas -iterations $routing(antenna_iterations)
+check_placement -verbose
+
+utl::teeFileAppendBegin $design(build)/7_global_route.rpt
+puts "after timing repair, global-route parasitics"
+estimate_parasitics -global_routing
+report_stage
+check_antennas
+utl::teeFileEnd
+
+write_db $design(build)/7_global_route.odb
