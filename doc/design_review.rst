@@ -172,9 +172,9 @@ Findings of the architecture review
 Faults found since
 ==================
 
-The first row was found by the workload run. The others are the mutants that
-survive every testbench run, 4 of 30 (all 20 mutants in control logic are
-caught).
+The first row was found by the workload run. The others are mutants that
+survived every testbench run. With the tests added since, 29 of 30 mutants
+and 19 of 20 in control logic are caught, and both survivors change no output.
 
 .. list-table::
    :header-rows: 1
@@ -201,23 +201,38 @@ caught).
      - Two mutations of the issue queue's select ranking change no port value
        in any test written so far.
      - low
-     - Open. No test yet shows them at the ports, and whether one can is not
-       known.
-     - none
+     - Caught by new tests. A mutated rank lets a younger entry issue ahead
+       of an older ready one, or delays an entry inserted in the cycle of a
+       select.
+     - ``+test=queue``, an insert meeting a select for entries 0 to 12, and
+       55 pairs of ready entries whose issue order is checked
    * - 17
-     - A mutation of the register port's request path differs from the RTL
-       only when a register-port reset comes while the core's acknowledge is
-       still high. No test reaches that case.
+     - A mutation of the register port's request path was thought to differ
+       from the RTL only on a register-port reset. It makes the captured
+       request a pulse that starts again while ``cfg_req`` is held, so every
+       access is made twice, about two ``cfg_clk`` periods apart.
      - low
-     - Open.
-     - none, ``+test=cfg_reset`` does not reach the case
+     - Caught by a new test. A counter read must be made within six core
+       cycles of the request's capture.
+     - ``+test=workload``, a read of the cycle counter checked against the
+       cycles since the request
    * - 18
      - The test enable of an event counter's clock gate stuck at 1 is not
        detected. The gate then stays open, and the counter adds zero in the
        cycles in which it would have been closed, so only power changes.
      - low
-     - Open. No simulation checks the gating.
-     - none
+     - None needed. The mutant changes no output: where the gate would be
+       closed the counter's next value equals its own. ``scan_en`` is held
+       low in functional operation, so no legal test shows the gate.
+     - none; equivalent, listed as a survivor
+   * - 19
+     - In lane 1 the X1 branch flag's test ``opcode <= BGEU`` stuck at 1 is
+       not detected.
+     - low
+     - None needed. Only lane-class operations run in a lane, and for them
+       ``opcode >= BEQ`` alone already means a branch, so the mutant changes
+       no output.
+     - none; equivalent, listed as a survivor
 
 Findings of the second review
 =============================
@@ -235,7 +250,7 @@ and the other two were settled in the interface and the RTL.
      - Severity
      - Fix, or reason for none
      - Covered by
-   * - 19
+   * - 20
      - A branch waits for a queue-bound producer, enters the queue and is
        executed by the south, which finds it mispredicted. The plan's ``wk_``
        completion has only a fault bit, and a faulting operation is flushed
@@ -247,7 +262,7 @@ and the other two were settled in the interface and the RTL.
        retires, and the flush restarts at its ``rob_id`` plus one.
      - ``+test=flush``, branches executed by the south, mispredicted and
        correct, against the reference model
-   * - 20
+   * - 21
      - A retired mispredicted branch 10 and a correct branch 10 followed by a
        faulting operation 11 give the same retirement slots, ``rt_flush`` and
        ``rt_flush_rob_id`` 11. The north cannot tell whether to restart on
@@ -257,7 +272,7 @@ and the other two were settled in the interface and the RTL.
        every flush (*int_issue interfaces*, *Retirement*).
      - ``+test=flush``, the cause checked on every flush and the north
        model's restart chosen by it, and the directed pair of cases
-   * - 21
+   * - 22
      - Two multiplies issued in cycle c and two single-cycle operations issued
        in c+2 are all due in c+3, and ``wk_`` has two slots. The plan gives a
        latency per class and does not say who resolves the collision, so a
@@ -270,7 +285,7 @@ and the other two were settled in the interface and the RTL.
        the minimum.
      - ``+test=queue``, the collision forced and shown to defer completions,
        and the backlog figure of the random runs
-   * - 22
+   * - 23
      - A branch retires with ``rt_valid`` high, and its slot shows a
        destination, a new tag and a freed tag with nothing marking them
        unused. A north that acts on ``rt_valid`` frees a live register.

@@ -759,7 +759,10 @@ Testbench
 =========
 
 The self-checking testbench compares all ports against a reference model. Its
-north model obeys the credit and flush rules, and its south model follows
+north model obeys the credit and flush rules and keeps its map and free list
+from the ``rt_`` fields. After a fault it sends the faulting operation again
+without the fault, and after a misprediction it goes on with its stream. Its
+south model follows
 *int_issue interfaces*, *Completion*, at the stated latency or more. In every
 run the testbench checks the values on ``res_`` and ``iss_``, retirement in
 order with its tags, that each operation executes once, that an operation whose
@@ -776,7 +779,8 @@ each drain. The RTL assertions are active in all runs.
      - Covers
    * - ``+test=workload``
      - the figures under `Performance`_, the multiply issue rate at L and at
-       L+1, the counters before the first flush, mixed traffic for power
+       L+1, the counters before the first flush, a cycle counter read timed
+       against its request, mixed traffic for power
    * - ``+test=bypass``
      - each row of the bypass case table, with producer and consumer 0 to 4
        groups apart, the producer in X1 and in X2, every lane pair and both
@@ -787,19 +791,27 @@ each drain. The RTL assertions are active in all runs.
        later, with the south at L, at L+1 and at L plus 1 to 3 cycles for
        some operations, one chain and two side-by-side chains of dependent
        single-cycle operations through the queue that must issue back to
-       back, chains through loads and multiplies at L and L+1
+       back, chains through loads and multiplies at L and L+1, two multiplies
+       and two single-cycle operations whose completions fall due in one
+       cycle, an insert meeting a select, and the issue order of 55 pairs of
+       ready entries
    * - ``+test=capacity``
      - the issue queue and the front queue full behind a slow load, the
        reorder payload at 128 operations and its drain at three per cycle,
        two issues per cycle with one-cycle head stalls and the north
        streaming, with ready entries among entries that wait for multiplies,
-       and with ready branches past entries that wait for a slow load
+       and with ready branches past entries that wait for a slow load,
+       branches and stores retiring without a destination in all three slots
+       with the north's map and free list checked
    * - ``+test=flush``
      - mispredicted branches in the lanes and from the queue, faulting loads,
        each in every slot and followed by 0 to 8 groups, at L, at L+1 and with
        longer latencies, a flush behind full queues, back-to-back flushes,
        random flushes, completions of squashed operations in F and F+1 and
-       immediate reuse of flushed tags and ``rob_id`` values
+       immediate reuse of flushed tags and ``rob_id`` values, branches executed
+       by the south in every slot, mispredicted and correct, and a
+       misprediction and a fault that restart at the same ``rob_id`` with
+       different causes
    * - ``+test=core_reset``
      - a core reset alone in mid-traffic with a slow load outstanding in the
        south and ``lane_disable`` set, which the reset clears, the north
@@ -823,9 +835,9 @@ each drain. The RTL assertions are active in all runs.
      - as ``+seed=1``, with 1 to 3 cycles added to the latency of some
        operations
 
-The runs cover all lines (620) and branches (176) of the RTL. Of 30 mutants,
-26 are caught, and all 20 in control logic. The four that survive are listed
-in *Design review*, *Faults found since*.
+The runs cover all lines (628) and branches (178) of the RTL. Of 30 mutants,
+29 are caught, and 19 of 20 in control logic. Both survivors change no output
+and are listed in *Design review*, *Faults found since*.
 
 Floorplan
 =========

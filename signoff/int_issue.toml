@@ -1,10 +1,14 @@
 include = "signoff/int_issue.limits.toml"
 design = "design.json"
 
+# checks of logic can read an earlier checkpoint with -D layout=5_place
+[vars]
+layout = "9_final"
+
 [files]
 synth = "build/int_issue/1_synth.v"
-odb = "build/int_issue/9_final.odb"
-gds = "build/int_issue/9_final.gds"
+odb = "build/int_issue/$layout.odb"
+gds = "build/int_issue/$layout.gds"
 
 # The run-time view is the kit's view without internal and leakage power, so
 # that each macro counts with the specification's 2.0 mW alone. make views
@@ -69,3 +73,8 @@ reason = "lockup latch where scan chain 0 passes from the cfg_clk flops to the c
 what = "unread_input"
 names = ["cfg_addr[0]", "cfg_addr[1]"]
 reason = "byte address bits below the 32-bit word, ignored as the interface states"
+
+[[allow]]
+what = "constant_output"
+names = ["iss_entry[4]", "iss_entry[9]"]
+reason = "the top bit of each 5-bit queue entry field is 0 at QUEUE_DEPTH 16; the interface keeps 5 bits for depths up to 32"

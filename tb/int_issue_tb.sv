@@ -1945,40 +1945,40 @@ module int_issue_tb;
       for (int b = a + 1; b <= 12; b++)
         cases.push_back('{0, 0, a, b, 0, 0});
     foreach (cases[c]) begin
-        template_t order[$];
-        int loaded;
-        int product;
-        int a;
-        int b;
-        a = cases[c].producer;
-        b = cases[c].consumer;
-        wait_drained();
-        probe_seq.delete();
-        loaded = fresh();
-        product = fresh();
-        order.push_back(load(loaded, base_reg(), 1'b1));
-        order.push_back(mul(product, base_reg(), base_reg()));
-        for (int e = 2; e <= b; e++)
-          if (e == a || e == b)
-            order.push_back(probe(alu(e == a ? OP_ADD : OP_XOR, fresh(), product, base_reg())));
-          else
-            order.push_back(mul(fresh(), loaded, base_reg()));
-        while (order.size() != 0) begin
-          template_t g[3];
-          int size;
-          size = order.size() < 3 ? order.size() : 3;
-          for (int i = 0; i < size; i++)
-            g[i] = order.pop_front();
-          push_group(g[0], g[1], g[2], size);
-        end
-        wait_drained();
-        pairs++;
-        if (probe_seq.size() != 2 ||
-            ops[probe_seq[0]].issue_cycle != ops[probe_seq[1]].issue_cycle) begin
-          split++;
-          fail($sformatf("queue entries %0d and %0d woke together but issued in cycles %0d and %0d",
-                         a, b, ops[probe_seq[0]].issue_cycle, ops[probe_seq[1]].issue_cycle));
-        end
+      template_t order[$];
+      int loaded;
+      int product;
+      int a;
+      int b;
+      a = cases[c].producer;
+      b = cases[c].consumer;
+      wait_drained();
+      probe_seq.delete();
+      loaded = fresh();
+      product = fresh();
+      order.push_back(load(loaded, base_reg(), 1'b1));
+      order.push_back(mul(product, base_reg(), base_reg()));
+      for (int e = 2; e <= b; e++)
+        if (e == a || e == b)
+          order.push_back(probe(alu(e == a ? OP_ADD : OP_XOR, fresh(), product, base_reg())));
+        else
+          order.push_back(mul(fresh(), loaded, base_reg()));
+      while (order.size() != 0) begin
+        template_t g[3];
+        int size;
+        size = order.size() < 3 ? order.size() : 3;
+        for (int i = 0; i < size; i++)
+          g[i] = order.pop_front();
+        push_group(g[0], g[1], g[2], size);
+      end
+      wait_drained();
+      pairs++;
+      if (probe_seq.size() != 2 ||
+          ops[probe_seq[0]].issue_cycle != ops[probe_seq[1]].issue_cycle) begin
+        split++;
+        fail($sformatf("queue entries %0d and %0d woke together but issued in cycles %0d and %0d",
+                       a, b, ops[probe_seq[0]].issue_cycle, ops[probe_seq[1]].issue_cycle));
+      end
     end
     $display("select pairs: %0d pairs of entries, %0d not issued together", pairs, split);
   endtask
@@ -2276,52 +2276,52 @@ module int_issue_tb;
           for (int mispredict = 0; mispredict < 2; mispredict++)
             flush_cases.push_back('{kind, position, mispredict, mode});
     foreach (flush_cases[i]) begin
-            template_t g[3];
-            int produced;
-            int flushes_before;
-            int seq;
-            int kind;
-            int position;
-            int mispredict;
-            kind = flush_cases[i].kind;
-            position = flush_cases[i].position;
-            mispredict = flush_cases[i].tail;
-            latency_mode = flush_cases[i].mode;
-            wait_drained();
-            probe_seq.delete();
-            flushes_before = flush_log_rob.size();
-            produced = fresh();
-            push_group(kind == 0 ? load(produced, base_reg()) :
-                                   mul(produced, base_reg(), base_reg()), .size(1));
-            for (int k = 0; k < 3; k++)
-              g[k] = filler();
-            g[position] = probe(branch(opcodes[(position + kind) % 4], produced, base_reg(),
-                                       mispredict[0]));
-            push_group(g[0], g[1], g[2]);
-            push_independent(3);
-            wait_drained();
-            if (probe_seq.size() != 1) begin
-              fail("south branch case lost its branch");
-              continue;
-            end
-            seq = probe_seq[0];
-            if (ops[seq].issue_count != 1 || !ops[seq].retired)
-              fail($sformatf("branch rob_id %0d: issued %0d times on iss_, retired %0d",
-                             ops[seq].p.slot[6:0], ops[seq].issue_count, ops[seq].retired));
-            if (mispredict != 0) begin
-              if (flush_log_rob.size() != flushes_before + 1 ||
-                  flush_log_rob[flushes_before] != ops[seq].p.slot[6:0] + 7'd1 ||
-                  flush_log_cause[flushes_before] != CAUSE_MISPREDICT)
-                fail($sformatf("mispredicted south branch rob_id %0d took no misprediction flush at rob_id %0d",
-                               ops[seq].p.slot[6:0], ops[seq].p.slot[6:0] + 7'd1));
-              else if (seq + 1 < ops.size() && !ops[seq + 1].squashed)
-                fail($sformatf("operation after the mispredicted south branch rob_id %0d survived",
-                               ops[seq].p.slot[6:0]));
-            end else if (flush_log_rob.size() != flushes_before) begin
-              fail($sformatf("correctly predicted south branch rob_id %0d took a flush",
-                             ops[seq].p.slot[6:0]));
-            end
-            cases++;
+      template_t g[3];
+      int produced;
+      int flushes_before;
+      int seq;
+      int kind;
+      int position;
+      int mispredict;
+      kind = flush_cases[i].kind;
+      position = flush_cases[i].position;
+      mispredict = flush_cases[i].tail;
+      latency_mode = flush_cases[i].mode;
+      wait_drained();
+      probe_seq.delete();
+      flushes_before = flush_log_rob.size();
+      produced = fresh();
+      push_group(kind == 0 ? load(produced, base_reg()) :
+                             mul(produced, base_reg(), base_reg()), .size(1));
+      for (int k = 0; k < 3; k++)
+        g[k] = filler();
+      g[position] = probe(branch(opcodes[(position + kind) % 4], produced, base_reg(),
+                                 mispredict[0]));
+      push_group(g[0], g[1], g[2]);
+      push_independent(3);
+      wait_drained();
+      if (probe_seq.size() != 1) begin
+        fail("south branch case lost its branch");
+        continue;
+      end
+      seq = probe_seq[0];
+      if (ops[seq].issue_count != 1 || !ops[seq].retired)
+        fail($sformatf("branch rob_id %0d: issued %0d times on iss_, retired %0d",
+                       ops[seq].p.slot[6:0], ops[seq].issue_count, ops[seq].retired));
+      if (mispredict != 0) begin
+        if (flush_log_rob.size() != flushes_before + 1 ||
+            flush_log_rob[flushes_before] != ops[seq].p.slot[6:0] + 7'd1 ||
+            flush_log_cause[flushes_before] != CAUSE_MISPREDICT)
+          fail($sformatf("mispredicted south branch rob_id %0d took no misprediction flush at rob_id %0d",
+                         ops[seq].p.slot[6:0], ops[seq].p.slot[6:0] + 7'd1));
+        else if (seq + 1 < ops.size() && !ops[seq + 1].squashed)
+          fail($sformatf("operation after the mispredicted south branch rob_id %0d survived",
+                         ops[seq].p.slot[6:0]));
+      end else if (flush_log_rob.size() != flushes_before) begin
+        fail($sformatf("correctly predicted south branch rob_id %0d took a flush",
+                       ops[seq].p.slot[6:0]));
+      end
+      cases++;
     end
     latency_mode = 0;
     $display("south branches: %0d cases, issued on iss_ and retired", cases);
