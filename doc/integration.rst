@@ -17,7 +17,7 @@ behaviour behind them is specified in *int_issue specification*.
 Outline and pins
 ================
 
-The outline is a rectangle of 296.838 by 65.964 um (4.5 to 1) with its long
+The outline is a rectangle of 300.510 by 66.780 um (4.5 to 1) with its long
 edges north and south. The rename bus and retirement port are on the north
 edge, the operand, result, issue and completion ports on the south edge, and
 the register port, scan and resets on the west edge. The order and layers of

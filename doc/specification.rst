@@ -24,6 +24,11 @@ built. Revision A is the frozen design. Revision B applies the change order
 described under `Head accept`_ as an ECO on the routed database of revision A.
 Both revisions are signed off at the same limits.
 
+The RTL of revision A is frozen at commit 29a1fe8. A later change to it needs a
+reason from a report, a review or a failing test. Because the level is flat,
+its timing is read whole at every stage, and no flat timing across a hierarchy
+is needed.
+
 The ports, the rename slot, the opcodes and the register map are specified in
 *int_issue interfaces*, and this document refers to it rather than repeating it.
 
