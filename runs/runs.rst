@@ -15,8 +15,11 @@ Run    Commit   Stage reached    WNS (ps)  TNS (ps)   Hold      Overflow  DRC   
 03     01921c6  placement        -71.7     -1,268.7   not read  0         n/a    8,960      setup met on placement, missed on routes
 04     3180744  placement        -77.7     -340.1     +8.6      0         n/a    9,007      repair to a margin, SLVT out
 05     45713b3  placement        0.0       0.0        +8.9      0         n/a    9,475      lane result copies
+06     45713b3  global route     0.0       0.0        -2.2      0         n/a    10,291     clock tree and global routing
 =====  =======  ===============  ========  =========  ========  ========  =====  =========  =====================================
 
 WNS and TNS of runs 03 to 05 are read on global-route parasitics at the end of
-the placement stage; run 02 is read on placement parasitics. No run has reached
+the placement stage; run 02 is read on placement parasitics. Run 06 is read on
+global-route parasitics after the clock tree, with propagated clocks, and its
+hold figure is the worst hold slack at FF after hold repair. No run has reached
 detailed routing, so there is no DRC count yet.

@@ -19,21 +19,27 @@ ports in [the interface document](doc/interface.rst), the plan review in
 
 ## Status
 
-Revision A is built through placement (run 04, commit 3180744, with the supply connection of repair buffers added after it). Routing, the clock tree, GDS and the
-full sign-off run have not been done, so nothing is signed off yet.
+Revision A is built through the clock tree and global routing (run 06, commit
+45713b3, on the placement of run 05). Its RTL is frozen at commit 29a1fe8.
+Detailed routing, GDS and the full sign-off run in both modes are not yet done,
+so nothing is signed off.
 
 | Item | State |
 |---|---|
-| specification, interface, review table, integration notes | written (`doc/`) |
-| RTL, every unit at full size, `QUEUE_DEPTH` 16 | written; passes the testbench |
-| reference model and testbench, eleven runs | pass; 100% of lines and branches |
-| mutants | 26 of 30 and 20 of 20 caught; four survivors listed in the review table |
+| specification, interface, review table, integration notes | written (`doc/`), with the cases of the second review (20 to 23) |
+| RTL, every unit at full size, `QUEUE_DEPTH` 16 | frozen at 29a1fe8; passes the testbench |
+| reference model and testbench, eleven runs | pass; 100% of lines (628) and branches (178) |
+| mutants | 29 of 30 and 19 of 20 caught; both survivors change no output (review table) |
 | constraints, modes `func` and `shift` | written; `--early` passes |
 | flow through placement, scan and clock gates in | runs in CI |
-| placed timing at SS within 5% of the period | met on placement parasitics (WNS 0.0 ps); missed on global-route parasitics (WNS -77.7 ps, TNS -340.1 ps), in the lanes' X1 bypass and adder (run 04) |
-| accept path slack of at least 100 ps | met: 180.4 ps through the read-enable fan-in on global-route parasitics (run 04) |
-| reorder control beside the ready check | open: on run 03's placement the mean position of the reorder buffer's flip-flops lies 147 um west of the head register's |
-| clock tree, routing, GDS, sign-off in both modes | open |
+| placed timing at SS within 5% of the period | met: worst setup slack +25.5 ps on global-route parasitics (run 05) |
+| accept path slack of at least 100 ps | met: 180.3 ps on global-route parasitics (run 05) |
+| reorder control beside the ready check | open: the reorder head register lies about 150 um west of the head register; a fence stopped global placement (run 05 record) |
+| clock tree | built: port-register window 40.6 ps at SS and 32.0 ps at FF on global routes (limit 53 ps) |
+| global routing | no overflow; setup WNS 0.0 ps, worst hold slack -2.2 ps at FF (run 06) |
+| detailed routing, GDS, sign-off in both modes | open |
+| own checks (scan shift, four-state reset, SLVT share, port clocks) | written, each shown to reject a bad input; run on the data that exists (see below) |
+| hand-off views | make targets written (`make handoff`); not yet built, since no final database exists |
 | change order (revision B) | open |
 | issue rate of long operations | open: a multiply stream issues 1.80 per cycle at depth 16 (1.63 at L+1) |
 
@@ -43,16 +49,18 @@ Figures come from the runs named; run records are in `runs/`.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| core clock | 937.5 MHz (1,066.667 ps) | WNS at SS after placement: 0.0 ps on placement parasitics, -77.7 ps on global-route parasitics | run 04, 3180744 |
-| cells | about 50,000 (limit 150,000 synthesized) | 63,503 (57,738 without buffers and ties) | run 03 synthesis, 01921c6 |
-| lane operations per cycle | at least 3 | 3.000 | bench in CI, 3180744 |
-| retired operations per cycle | at least 3 | 3.000 | bench in CI, 3180744 |
-| issues per cycle | at least 2 | 2.000 | bench in CI, 3180744 |
-| empty-queue latency | at most 11 cycles | 6 | bench in CI, 3180744 |
-| outline | 4.5:1, 48% utilization | 296.838 x 65.964 um, 48.0% | run 04, 3180744 |
-| SLVT share | at most 25% | 0% (LVT 18,871, RVT 48,088 cells) | run 04, 3180744 |
-| scan | eight chains | 8 chains of 761 to 762 flip-flops, 1 lockup latch | run 04, 3180744 |
-| routing layers | M1 to M7 | signals M2 to M7; grid M1, M2 rails and M5, M6, M7 straps fed at M7 pins | run 04, 3180744 |
+| core clock | 937.5 MHz (1,066.667 ps) | after global routing at SS: WNS 0.0 ps, worst setup slack +20.0 ps | run 06, 45713b3 |
+| hold | no violation at FF | -2.2 ps at FF on global-route parasitics | run 06, 45713b3 |
+| cells | about 50,000 (limit 150,000 synthesized) | 65,273 synthesized (60,091 without buffers and ties); 77,668 after the clock tree and hold repair | run 05, 06 |
+| lane operations per cycle | at least 3 | 3.000 | bench, 29a1fe8 |
+| retired operations per cycle | at least 3 | 3.000 | bench, 29a1fe8 |
+| issues per cycle | at least 2 | 2.000 | bench, 29a1fe8 |
+| empty-queue latency | at most 11 cycles | 6 | bench, 29a1fe8 |
+| outline | 4.5:1, 48% utilization | 300.510 x 66.780 um, 48.0% | run 05, 45713b3 |
+| SLVT share | at most 25% | 0% | run 06, 45713b3 |
+| port-register clock window | 53 ps | 40.6 ps at SS, 32.0 ps at FF (global routes) | run 06, 45713b3 |
+| scan | eight chains within 10% | 8 chains, 1 lockup latch | run 05, 45713b3 |
+| routing layers | M1 to M7 | signals M2 to M7; grid M1, M2 rails and M5, M6, M7 straps fed at M7 pins | run 06 |
 | setup and hold at SS and FF, extracted | no violation | not run | |
 | static IR drop | at most 2% | not run | |
 | DRC, LVS | clean | not run | |
@@ -73,14 +81,16 @@ database (`make early`).
 
 The project needs the `signoff` command, which is the project's sign-off: only
 its SIGNOFF PASS counts as signed off. It also needs Yosys (with `read_slang`),
-OpenROAD, Verilator, KLayout, GNU make, Python 3 and `jq`, and the ASAP7
+OpenROAD, Verilator, Icarus Verilog 13 (for the own checks), KLayout, GNU make,
+Python 3 and `jq`, and the ASAP7
 platform under `$FLOW_HOME/platforms/asap7`.
 
 ## Flow
 
-`make place` runs the stages below, each from its own script with a checkpoint
-in `build/int_issue/`. A stage is redone when the content of its inputs changes.
-The thread count is pinned by `NUM_THREADS` (8) so that runs repeat exactly.
+`make finish` runs the stages below, each from its own script with a
+checkpoint in `build/int_issue/`. A stage is redone when the content of its
+inputs changes. The thread count is pinned by `NUM_THREADS` (8) so that runs
+repeat exactly.
 
 | Stage | Script | Checkpoint |
 |---|---|---|
@@ -88,8 +98,19 @@ The thread count is pinned by `NUM_THREADS` (8) so that runs repeat exactly.
 | scan flop swap | `flow/scan.tcl` | `2_scan.odb` |
 | floorplan, macros, pins, taps | `flow/floorplan.tcl` | `3_floorplan.odb` |
 | power grid | `flow/pdn.tcl` | `4_pdn.odb` |
-| global placement, scan stitch | `flow/global_place.tcl` | `5_1_global_place.odb` |
-| repair, legalization, reports | `flow/place.tcl` | `5_place.odb` |
+| global placement | `flow/global_place.tcl` | `5_1_global_place.odb` |
+| scan stitch, repair, legalization | `flow/place.tcl` | `5_place.odb` |
+| clock tree, setup and hold repair | `flow/cts.tcl` | `6_cts.odb` |
+| global route, repair, antennas | `flow/global_route.tcl` | `7_global_route.odb` |
+| fill, detailed route | `flow/detail_route.tcl` | `8_detail_route.odb` |
+| extraction, netlist, GDS | `flow/finish.tcl`, `flow/gds.py` | `9_final.odb`, `9_final.gds` |
+
+`make signoff` runs the flow to GDS, writes the macro's power view
+(`make views`) and runs the full sign-off. `make handoff` writes the LEF, the
+Liberty views at SS, TT and FF (one OpenROAD session each), the SDC, and copies
+the GDS, netlist and SPEF into `build/int_issue/handoff/`. `make checks` runs
+the project's own checks (`checks/README.rst`), and `make checks-bad` shows each
+of them rejecting a bad input.
 
 Settings are arranged by stage in `flow/settings.tcl`; constraints by mode in
 `constraints/`.
