@@ -38,8 +38,8 @@ so nothing is signed off.
 | clock tree | built: port-register window 40.6 ps at SS and 32.0 ps at FF on global routes (limit 53 ps) |
 | global routing | no overflow; setup WNS 0.0 ps, worst hold slack -2.2 ps at FF (run 06) |
 | detailed routing, GDS, sign-off in both modes | open |
-| own checks (scan shift, four-state reset, SLVT share, port clocks) | written, each shown to reject a bad input; run on the data that exists (see below) |
-| hand-off views | make targets written (`make handoff`); not yet built, since no final database exists |
+| own checks (scan shift, four-state reset, SLVT share, port clocks) | written, each shown to reject a bad input. On run 06: four-state reset passes on the synthesized netlist, SLVT 0%, port-register window 33.9 / 29.2 / 26.5 ps at SS / TT / FF; clock slew at TT misses (65.2 ps against 60 ps at one leaf). scan shift passes through all eight chains (881 to 882 flip-flops, one lockup latch) of the global-routed netlist |
+| hand-off views | make targets written (`make handoff`); LEF and SDC tried on the global-routed database, Liberty not yet, since no extracted database exists |
 | change order (revision B) | open |
 | issue rate of long operations | open: a multiply stream issues 1.80 per cycle at depth 16 (1.63 at L+1) |
 
@@ -59,7 +59,7 @@ Figures come from the runs named; run records are in `runs/`.
 | outline | 4.5:1, 48% utilization | 300.510 x 66.780 um, 48.0% | run 05, 45713b3 |
 | SLVT share | at most 25% | 0% | run 06, 45713b3 |
 | port-register clock window | 53 ps | 40.6 ps at SS, 32.0 ps at FF (global routes) | run 06, 45713b3 |
-| scan | eight chains within 10% | 8 chains, 1 lockup latch | run 05, 45713b3 |
+| scan | eight chains within 10% | 8 chains of 881 to 882 flip-flops, 1 lockup latch, shifted in simulation | run 06, 45713b3 |
 | routing layers | M1 to M7 | signals M2 to M7; grid M1, M2 rails and M5, M6, M7 straps fed at M7 pins | run 06 |
 | setup and hold at SS and FF, extracted | no violation | not run | |
 | static IR drop | at most 2% | not run | |
