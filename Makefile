@@ -119,7 +119,7 @@ image: $(B)/5_place.png
 $(B)/5_place.png: $(B)/5_place.odb flow/image.py
 	$(PYTHON) flow/image.py $(B)/5_place.def $@
 
-early: $(B)/5_place.odb
+early: $(B)/5_place.odb $(B)/views/fakeregfile_32x46.lib
 	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(NUM_THREADS) --early $(B)/5_place.odb --out build/signoff_early
 
 # sign-off
