@@ -51,7 +51,7 @@ Figures come from the runs named; run records are in `runs/`.
 |---|---|---|---|
 | core clock | 937.5 MHz (1,066.667 ps) | after global routing at SS: WNS 0.0 ps, worst setup slack +20.0 ps | run 06, 45713b3 |
 | hold | no violation at FF | -2.2 ps at FF on global-route parasitics | run 06, 45713b3 |
-| cells | about 50,000 (limit 150,000 synthesized) | 65,273 synthesized (60,091 without buffers and ties); 77,668 after the clock tree and hold repair | run 05, 06 |
+| cells | about 50,000 (limit 150,000 synthesized) | 65,273 synthesized (60,091 without buffers and ties); 76,312 after the clock tree, hold repair and global routing, without taps | run 05 and 06, 45713b3 |
 | lane operations per cycle | at least 3 | 3.000 | bench, 29a1fe8 |
 | retired operations per cycle | at least 3 | 3.000 | bench, 29a1fe8 |
 | issues per cycle | at least 2 | 2.000 | bench, 29a1fe8 |
