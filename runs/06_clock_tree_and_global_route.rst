@@ -49,9 +49,20 @@ earlier placement the global-route stage ran with SLVT allowed, and the global
 router did not stop (292 SLVT cells, 0.4%), so the stop seen in run 04 does not
 recur there. The flow keeps SLVT out until a run needs it.
 
-Detailed routing started from this global route. Its first pass left 23,540
-violations (9,411 of them end-of-line keep-outs on M2) after 37 minutes, and
-the later passes were still running when this record was written.
+Detailed routing started from this global route and did not finish. Each pass
+took 37 to 51 minutes at 8 threads and peaked at 26 GB, and the count fell
+slowly after the second pass::
+
+    pass 0   23,540 violations   (9,411 end-of-line keep-outs on M2)
+    pass 1    5,014
+    pass 2    4,439   (1,944 end-of-line keep-outs on M2, 457 spacing on M3)
+
+The run was stopped with the session during the fourth pass, so there is no
+routed database, GDS or extraction yet. Most of what remains sits on M2, where
+the global route used 64% of the capacity with an adjustment of 0.5. The next
+run must read where the M2 violations cluster before changing anything; the
+fill placed ahead of the router and the density under the macro row are the
+first suspects.
 
 The signoff checks that need no routed wires ran on this database
 (``-D layout=7_global_route``): lock, design, bench, coverage, mutants, gate

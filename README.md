@@ -21,8 +21,10 @@ ports in [the interface document](doc/interface.rst), the plan review in
 
 Revision A is built through the clock tree and global routing (run 06, commit
 45713b3, on the placement of run 05). Its RTL is frozen at commit 29a1fe8.
-Detailed routing, GDS and the full sign-off run in both modes are not yet done,
-so nothing is signed off.
+Detailed routing did not converge within the session, so GDS and the full
+sign-off run in both modes are not yet done, and nothing is signed off. The
+checks that are not yet met stand in `signoff/pending`. A clean-clone run of
+`.ci/run` at commit cdc1c8a rebuilt the placement of run 05 byte for byte.
 
 | Item | State |
 |---|---|
@@ -37,7 +39,7 @@ so nothing is signed off.
 | reorder control beside the ready check | open: the reorder head register lies about 150 um west of the head register; a fence stopped global placement (run 05 record) |
 | clock tree | built: port-register window 40.6 ps at SS and 32.0 ps at FF on global routes (limit 53 ps) |
 | global routing | no overflow; setup WNS 0.0 ps, worst hold slack -2.2 ps at FF (run 06) |
-| detailed routing, GDS, sign-off in both modes | open |
+| detailed routing, GDS, sign-off in both modes | open: detailed routing of run 06 left 4,439 violations after its third pass (mostly M2 end-of-line keep-outs) and was stopped with the session; no GDS or full sign-off run yet |
 | own checks (scan shift, four-state reset, SLVT share, port clocks) | written, each shown to reject a bad input. On run 06: four-state reset passes on the synthesized netlist, SLVT 0%, port-register window 33.9 / 29.2 / 26.5 ps at SS / TT / FF; clock slew at TT misses (65.2 ps against 60 ps at one leaf). scan shift passes through all eight chains (881 to 882 flip-flops, one lockup latch) of the global-routed netlist |
 | hand-off views | make targets written (`make handoff`); LEF and SDC tried on the global-routed database, Liberty not yet, since no extracted database exists |
 | change order (revision B) | open |
