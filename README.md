@@ -76,8 +76,10 @@ signoff run signoff/int_issue.toml --only lock,design,bench,coverage,mutants
 `.ci/run` runs this, then the flow through placement (`make place`), the
 flow's own checks (`make flow-check`), the floorplan and scan check
 (`make check-floorplan`, and `make check-floorplan-bad`, which shows that the
-check rejects a faulty placement), and `signoff run --early` on the placed
-database (`make early`).
+check rejects a faulty placement), `signoff run --early` on the placed
+database (`make early`), and two of the own checks with their bad inputs: the
+four-state reset simulation of the synthesized netlist and the SLVT share of
+the placed database.
 
 ## Tools
 
