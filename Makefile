@@ -54,7 +54,7 @@ $(B):
 # content stamps
 $(foreach stage,$(STAGES),$(eval $(B)/$(stage).inputs: $($(stage)_inputs)))
 $(STAGES:%=$(B)/%.inputs): $(B)/%.inputs: flow/settings.tcl flow/config.mk FORCE | $(B)
-	@{ $(if $(filter-out synth,$*),echo "threads $(NUM_THREADS)";) \
+	@{ $(if $(filter-out synth,$*),echo "threads $(if $(filter detail_route,$*),$(ROUTE_THREADS),$(NUM_THREADS))";) \
 	   echo 'source flow/settings.tcl; foreach group {$($*_settings)} { foreach key [lsort [array names $$group]] { puts "$$group\($$key\) [set $${group}($$key)]" } }' | tclsh; \
 	   sha256sum $($*_inputs); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$*: inputs changed"; fi
@@ -85,7 +85,7 @@ $(B)/7_global_route.odb: $(B)/global_route.inputs
 	$(OPENROAD) flow/global_route.tcl 2>&1 | tee $(B)/7_global_route.log
 
 $(B)/8_detail_route.odb: $(B)/detail_route.inputs
-	$(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(B)/8_detail_route.log
+	$(OPENROAD_ROUTE) flow/detail_route.tcl 2>&1 | tee $(B)/8_detail_route.log
 
 $(B)/9_final.odb: $(B)/finish.inputs
 	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(B)/9_final.log

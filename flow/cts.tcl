@@ -97,6 +97,50 @@ foreach {iterm root} [join $macro_pins] {
 detailed_placement
 estimate_parasitics -placement
 
+# clock leaf slew
+# The specification holds clock pins to 60 ps at TT, and this stage loads SS
+# and FF only. A tree net whose sinks see more than clock_tree(leaf_slew) at SS
+# on placement parasitics gets the next larger buffer, up to two steps. Run 06
+# read about 0.85 times this figure at TT after global routing.
+set sizes [concat $clock_tree(buffers) $clock_tree(root_buffer)]
+set scene [list [sta::find_scene slow]]
+set upsized 0
+for {set step 0} {$step < 2} {incr step} {
+  set changed 0
+  foreach net [get_nets clknet_*] {
+    set driver ""
+    set worst 0.0
+    foreach pin [get_pins -of_objects $net] {
+      if {[get_property $pin direction] eq "output"} {
+        set driver [get_cells -of_objects $pin]
+        continue
+      }
+      foreach vertex [$pin vertices] {
+        foreach edge {rise fall} {
+          set worst [expr {max($worst, [$vertex slew_scenes_string $edge $scene max false 3])}]
+        }
+      }
+    }
+    if {$driver eq "" || $worst <= $clock_tree(leaf_slew)} {
+      continue
+    }
+    set size [lsearch -exact $sizes [get_property $driver ref_name]]
+    if {$size < 0 || $size == [llength $sizes] - 1} {
+      puts [format "clock net %s: %.1f ps at SS, driver %s not upsized" [get_full_name $net] $worst [get_property $driver ref_name]]
+      continue
+    }
+    replace_cell $driver [lindex $sizes [expr {$size + 1}]]
+    incr changed
+  }
+  if {!$changed} {
+    break
+  }
+  incr upsized $changed
+  detailed_placement
+  estimate_parasitics -placement
+}
+puts "clock buffers upsized for leaf slew: $upsized"
+
 utl::teeFileBegin $design(build)/6_cts.rpt
 puts "clock tree, before timing repair"
 report_clock_arrival clk

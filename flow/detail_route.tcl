@@ -18,6 +18,7 @@ check_placement -verbose
 detailed_route \
   -output_drc $design(build)/8_detail_route.drc.rpt \
   -droute_end_iter $routing(end_iteration) \
+  -drc_report_iter_step 1 \
   -verbose 1
 
 utl::teeFileBegin $design(build)/8_detail_route.rpt

@@ -91,6 +91,7 @@ set clock_tree(root_buffer) BUFx16f_ASAP7_75t_L
 set clock_tree(cluster_size) 20
 set clock_tree(cluster_diameter) 40
 set clock_tree(macro_buffer) BUFx12_ASAP7_75t_L
+set clock_tree(leaf_slew) 66
 set clock_tree(macro_clock_pins) {wclk rclk}
 set clock_tree(port_patterns) {rn_* rt_* rf_* res_* iss_* wk_*}
 set clock_tree(setup_margin) 50
