@@ -18,7 +18,8 @@ place_inputs        = $(B)/5_1_global_place.odb flow/place.tcl flow/scan_stitch.
 cts_inputs          = $(B)/5_place.odb flow/cts.tcl flow/corners.tcl $(sort $(wildcard constraints/*.sdc))
 global_route_inputs = $(B)/6_cts.odb flow/global_route.tcl flow/corners.tcl $(sort $(wildcard constraints/*.sdc))
 detail_route_inputs = $(B)/7_global_route.odb flow/detail_route.tcl flow/corners.tcl $(sort $(wildcard constraints/*.sdc))
-finish_inputs       = $(B)/8_detail_route.odb flow/finish.tcl flow/gds.py flow/corners.tcl $(sort $(wildcard constraints/*.sdc))
+eco_inputs          = $(B)/8_detail_route.odb flow/eco.tcl flow/corners.tcl $(sort $(wildcard constraints/*.sdc))
+finish_inputs       = $(B)/8_eco.odb flow/finish.tcl flow/gds.py flow/corners.tcl $(sort $(wildcard constraints/*.sdc))
 
 synth_settings        = design kit synthesis
 scan_settings         = design kit scan
@@ -29,11 +30,12 @@ place_settings        = design kit floorplan scan placement
 cts_settings          = design kit placement clock_tree
 global_route_settings = design kit placement clock_tree routing
 detail_route_settings = design kit placement clock_tree routing finish
+eco_settings          = design kit placement clock_tree routing finish eco
 finish_settings       = design kit placement clock_tree routing finish
 
-STAGES = synth scan floorplan pdn global_place place cts global_route detail_route finish
+STAGES = synth scan floorplan pdn global_place place cts global_route detail_route eco finish
 
-.PHONY: all synth scan floorplan pdn global_place place cts global_route detail_route finish check-floorplan check-floorplan-bad flow-check image early views signoff handoff clean FORCE
+.PHONY: all synth scan floorplan pdn global_place place cts global_route detail_route eco finish check-floorplan check-floorplan-bad flow-check image early views signoff handoff clean FORCE
 
 all: place
 
@@ -46,6 +48,7 @@ place: $(B)/5_place.odb
 cts: $(B)/6_cts.odb
 global_route: $(B)/7_global_route.odb
 detail_route: $(B)/8_detail_route.odb
+eco: $(B)/8_eco.odb
 finish: $(B)/9_final.gds
 
 $(B):
@@ -86,6 +89,9 @@ $(B)/7_global_route.odb: $(B)/global_route.inputs
 
 $(B)/8_detail_route.odb: $(B)/detail_route.inputs
 	$(OPENROAD_ROUTE) flow/detail_route.tcl 2>&1 | tee $(B)/8_detail_route.log
+
+$(B)/8_eco.odb: $(B)/eco.inputs
+	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(B)/8_eco.log
 
 $(B)/9_final.odb: $(B)/finish.inputs
 	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(B)/9_final.log

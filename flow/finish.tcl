@@ -1,11 +1,15 @@
 source flow/settings.tcl
 
-read_db $design(build)/8_detail_route.odb
+read_db $design(build)/8_eco.odb
 set block [ord::get_db_block]
 set corners $finish(corners)
 source flow/corners.tcl
 set ::clock_tree_built 1
-read_sdc $design(sdc)
+set sdc $design(sdc)
+if {[info exists ::env(FINISH_SDC)]} {
+  set sdc $::env(FINISH_SDC)
+}
+read_sdc $sdc
 
 # fill check
 filler_placement $finish(fill_cells)

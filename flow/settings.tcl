@@ -107,6 +107,12 @@ set routing(repair_passes) 50
 set routing(antenna_iterations) 5
 set routing(end_iteration) 64
 
+# engineering change
+set eco(setup_margin) 5
+set eco(hold_margin) 3
+set eco(clock_slew_limit) 58
+set eco(rounds) 2
+
 # finish
 set finish(corners) {slow typical fast}
 set finish(fill_cells) {}

@@ -1,0 +1,286 @@
+source flow/settings.tcl
+if {[info exists ::env(ECO_SETTINGS)]} {
+  source $::env(ECO_SETTINGS)
+}
+
+set input $design(build)/8_detail_route.odb
+if {[info exists ::env(ECO_DATABASE)]} {
+  set input $::env(ECO_DATABASE)
+}
+read_db $input
+set block [ord::get_db_block]
+set corners $finish(corners)
+source flow/corners.tcl
+set ::clock_tree_built 1
+set sdc $design(sdc)
+if {[info exists ::env(ECO_SDC)]} {
+  set sdc $::env(ECO_SDC)
+}
+read_sdc $sdc
+set_dont_use $placement(dont_use)
+
+set report $design(build)/8_eco.rpt
+file delete -force $report $design(build)/8_eco.odb
+
+# clock pin slews at the typical corner, in ps
+proc clock_pin_slews {} {
+  global kit
+  set scene [list [sta::find_scene typical]]
+  set macros [get_cells -quiet -hierarchical -filter "ref_name == $kit(macro)"]
+  set pins [concat [all_registers -clock_pins] \
+    [get_pins -quiet -of_objects $macros -filter "direction == input && name =~ *clk"]]
+  set slews {}
+  foreach pin $pins {
+    set worst 0.0
+    foreach vertex [$pin vertices] {
+      foreach edge {rise fall} {
+        set worst [expr {max($worst, [$vertex slew_scenes_string $edge $scene max false 3])}]
+      }
+    }
+    lappend slews $pin $worst
+  }
+  return $slews
+}
+
+# extraction and figures
+# Extraction rewrites the wires that it reads and drops the router's patches.
+# It is run on copies. Once the SPEF is written, each net drops its extracted
+# network and gets its routed wire back.
+proc measure {title} {
+  global block design finish corners eco report figures
+  set held {}
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL" && ![$net isSpecial]} {
+      $wire detach
+      [odb::dbWire_create $net] append $wire
+      lappend held $net $wire
+    }
+  }
+  extract_parasitics -ext_model_file $finish(rc_rules)
+  write_spef $design(build)/8_eco.spef
+  foreach {net wire} $held {
+    $net destroyParasitics
+    $wire attach $net
+  }
+  foreach corner $corners {
+    read_spef -corner $corner $design(build)/8_eco.spef
+  }
+
+  set figures(setup) [sta::worst_slack -max -scene slow]
+  set figures(hold) [sta::worst_slack -min -scene fast]
+  set figures(slew) 0.0
+  set figures(slew_pin) ""
+  set figures(slow_pins) {}
+  foreach {pin slew} [clock_pin_slews] {
+    if {$slew > $figures(slew)} {
+      set figures(slew) $slew
+      set figures(slew_pin) [get_full_name $pin]
+    }
+    if {$slew > $eco(clock_slew_limit)} {
+      lappend figures(slow_pins) $pin
+    }
+  }
+
+  utl::teeFileAppendBegin $report
+  puts "$title"
+  puts [format "  worst setup slack at the slow corner  %8.1f ps" $figures(setup)]
+  puts [format "  worst hold slack at the fast corner   %8.1f ps" $figures(hold)]
+  puts [format "  worst clock pin slew at typical       %8.1f ps at %s" $figures(slew) $figures(slew_pin)]
+  puts [format "  clock pins over %.0f ps                 %6d" $eco(clock_slew_limit) [llength $figures(slow_pins)]]
+  report_parasitic_annotation
+  utl::teeFileEnd
+
+  return [expr {$figures(setup) < $eco(setup_margin) || $figures(hold) < $eco(hold_margin)
+                || $figures(slew) > $eco(clock_slew_limit)}]
+}
+
+# placement and pins of every cell and net
+proc snapshot {} {
+  global block
+  set cells [dict create]
+  foreach inst [$block getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  set nets [dict create]
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    foreach bterm [$net getBTerms] {
+      lappend pins [$bterm getName]
+    }
+    dict set nets [$net getName] [lsort $pins]
+  }
+  return [list $cells $nets]
+}
+
+proc changed_cells {before after} {
+  set changed [dict create]
+  dict for {name state} $after {
+    if {![dict exists $before $name] || [dict get $before $name] ne $state} {
+      dict set changed $name 1
+    }
+  }
+  return $changed
+}
+
+set round 0
+set edited 0
+set repair [measure "figures before any round"]
+set clock_sizes [concat $clock_tree(buffers) $clock_tree(root_buffer)]
+while {$repair && $round < $eco(rounds)} {
+  incr round
+
+  # incremental global route
+  remove_fillers
+  lassign [snapshot] cells_before nets_before
+  foreach {layer adjustment} $placement(layer_adjustment) {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  global_route -start_incremental
+
+  # clock leaves
+  # The leaf buffers are sized up ahead of the timing repair, so that the
+  # repair sees the clock arrivals that the round leaves behind.
+  set leaves [dict create]
+  foreach pin $figures(slow_pins) {
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+      dict set leaves [get_full_name [$driver instance]] [get_property [$driver instance] ref_name]
+    }
+  }
+  set resized 0
+  dict for {leaf master} $leaves {
+    set size [lsearch -exact $clock_sizes $master]
+    if {$size < 0 || $size == [llength $clock_sizes] - 1} {
+      puts "clock leaf $leaf ($master) is left as it is"
+      continue
+    }
+    set larger [lindex $clock_sizes [expr {$size + 1}]]
+    if {[replace_cell $leaf $larger]} {
+      puts "clock leaf $leaf: $master to $larger"
+      incr resized
+    }
+  }
+
+  # timing repair
+  # Rebuffering and buffer removal need a global route of the net, which the
+  # routed nets lack (RSZ-0074), so setup is repaired by sizing, pin swaps and
+  # cloning.
+  repair_timing -setup -setup_margin $eco(setup_margin) -max_passes $routing(repair_passes) -skip_buffering -skip_buffer_removal
+  repair_timing -hold -hold_margin $eco(hold_margin)
+
+  # legalization
+  # Every cell that the round left alone is locked, so that only new and
+  # resized cells move.
+  set changed [changed_cells $cells_before [lindex [snapshot] 0]]
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $changed [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+
+  # wires of changed nets
+  # The repair drops the wires of the nets that it edits, even of those whose
+  # edit it takes back. The nets of moved and resized cells are unrouted here.
+  lassign [snapshot] cells_after nets_after
+  set changed [changed_cells $cells_before $cells_after]
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set name [$net getName]
+    set touched [expr {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [dict get $nets_after $name]}]
+    foreach iterm [$net getITerms] {
+      if {[dict exists $changed [[$iterm getInst] getName]]} {
+        set touched 1
+        break
+      }
+    }
+    if {$touched} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  set signal_nets 0
+  set unrouted 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getTermCount] > 1} {
+      incr signal_nets
+      if {[$net getWire] eq "NULL"} {
+        incr unrouted
+      }
+    }
+  }
+  global_route -end_incremental -verbose -congestion_report_file $design(build)/8_eco.congestion.rpt
+  if {!$unrouted && ![dict size $changed]} {
+    filler_placement $finish(fill_cells)
+    global_connect
+    utl::teeFileAppendBegin $report
+    puts "round $round changed nothing"
+    utl::teeFileEnd
+    break
+  }
+  set edited 1
+
+  # detailed route
+  set drc_report $design(build)/8_eco.drc.rpt
+  file delete -force $drc_report
+  detailed_route \
+    -output_drc $drc_report \
+    -droute_end_iter $routing(end_iteration) \
+    -drc_report_iter_step 1 \
+    -verbose 1
+  set violations 0
+  if {[file exists $drc_report]} {
+    set stream [open $drc_report]
+    set violations [regexp -all -line {^violation type} [read $stream]]
+    close $stream
+  }
+
+  # fill
+  filler_placement $finish(fill_cells)
+  global_connect
+  check_placement -verbose
+
+  utl::teeFileAppendBegin $report
+  puts "round $round"
+  puts "  clock leaf buffers sized up           $resized"
+  puts "  cells added or changed                [dict size $changed]"
+  puts "  nets routed again                     $unrouted of $signal_nets"
+  puts "  detailed route violations             $violations"
+  check_antennas
+  utl::teeFileEnd
+
+  if {$violations} {
+    write_db $design(build)/8_eco.failed.odb
+    error "detailed route of round $round left $violations violations"
+  }
+
+  set repair [measure "figures after round $round"]
+}
+
+utl::teeFileAppendBegin $report
+if {$repair} {
+  puts "still short of the margins after round $round"
+}
+if {$edited} {
+  puts "the repaired database is written"
+} else {
+  puts "the routed database is kept as it is"
+}
+utl::teeFileEnd
+if {$edited} {
+  write_db $design(build)/8_eco.odb
+} else {
+  file copy $input $design(build)/8_eco.odb
+}

@@ -107,7 +107,22 @@ repeat exactly.
 | clock tree, setup and hold repair | `flow/cts.tcl` | `6_cts.odb` |
 | global route, repair, antennas | `flow/global_route.tcl` | `7_global_route.odb` |
 | fill, detailed route | `flow/detail_route.tcl` | `8_detail_route.odb` |
+| extraction, timing and clock slew repair (ECO) | `flow/eco.tcl` | `8_eco.odb` |
 | extraction, netlist, GDS | `flow/finish.tcl`, `flow/gds.py` | `9_final.odb`, `9_final.gds` |
+
+The ECO stage extracts the routed database and reads the worst setup slack at
+SS, the worst hold slack at FF and the worst clock pin slew at TT. When one of
+them misses its margin in `flow/settings.tcl` (group `eco`), a round of repair
+follows: clock leaf buffers are sized up, setup is repaired by sizing and hold
+by buffers, only the new and resized cells are legalized, and only the nets
+that changed are routed again. The stage runs at most `eco(rounds)` rounds and
+measures again after each, with the figures in `8_eco.rpt`. A database that
+needs no repair is copied unchanged. A round that leaves routing violations
+stops the stage without a checkpoint and keeps its database as
+`8_eco.failed.odb`. For a test on another database, `ECO_DATABASE`, `ECO_SDC`
+and `ECO_SETTINGS` (a file read after `flow/settings.tcl`) replace the stage's
+input, constraints and settings, `FINISH_SDC` replaces the constraints of the
+finish stage, and `BUILD_DIR` names the folder of both.
 
 `make signoff` runs the flow to GDS, writes the macro's power view
 (`make views`) and runs the full sign-off. `make handoff` writes the LEF, the
