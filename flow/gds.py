@@ -72,6 +72,11 @@ def main():
     # signal vias
     # The router's vias are the technology LEF's (VIA12 to VIA67). Without
     # that LEF the DEF reader drops them and keeps only the grid's own vias.
+    # Each of them that the DEF's routing uses must be in the layout.
+    with open(def_file) as stream:
+        text = stream.read()
+    routing = text[text.find("\nNETS "):text.find("\nEND NETS")]
+    used = set(re.findall(r"\b(VIA\d\d)\b", routing))
     vias = {}
     for cell in final.each_cell():
         found = re.fullmatch(r"(?:VIA_)?(VIA\d\d)", cell.name)
@@ -80,9 +85,12 @@ def main():
     for name in ("VIA12", "VIA23", "VIA34", "VIA45", "VIA56", "VIA67"):
         count = vias.get(name, 0)
         print(f"{name}: {count} placements")
-        if count == 0:
-            print(f"ERROR: no {name} in the layout")
+        if count == 0 and name in used:
+            print(f"ERROR: the routing uses {name}, but it is not in the layout")
             errors += 1
+    if not used:
+        print("ERROR: the DEF's routing uses none of VIA12 to VIA67")
+        errors += 1
 
     if errors:
         fail(f"{errors} errors, no GDS written")
