@@ -27,8 +27,10 @@ proc clock_pin_slews {} {
   global kit
   set scene [list [sta::find_scene typical]]
   set macros [get_cells -quiet -hierarchical -filter "ref_name == $kit(macro)"]
+  set gates [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*"]
   set pins [concat [all_registers -clock_pins] \
-    [get_pins -quiet -of_objects $macros -filter "direction == input && name =~ *clk"]]
+    [get_pins -quiet -of_objects $macros -filter "direction == input && name =~ *clk"] \
+    [get_pins -quiet -of_objects $gates -filter "name == CLK"]]
   set slews {}
   foreach pin $pins {
     set worst 0.0
@@ -145,24 +147,54 @@ while {$repair && $round < $eco(rounds)} {
   global_route -start_incremental
 
   # clock leaves
-  # The leaf buffers are sized up ahead of the timing repair, so that the
-  # repair sees the clock arrivals that the round leaves behind.
+  # Slow clock pins that lie more than eco(clock_split_distance) from their
+  # buffer get a buffer of their own beside them, since a larger driver does
+  # not cure the wire. The tree builder left some leaves spanning 90 um.
+  # Other slow leaves get the next larger buffer. Both come ahead of the
+  # timing repair, so that it sees the clock arrivals that the round leaves.
   set leaves [dict create]
   foreach pin $figures(slow_pins) {
     foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
-      dict set leaves [get_full_name [$driver instance]] [get_property [$driver instance] ref_name]
+      dict lappend leaves $driver $pin
     }
   }
+  set dbu [$block getDbUnitsPerMicron]
   set resized 0
-  dict for {leaf master} $leaves {
+  set split 0
+  dict for {driver pins} $leaves {
+    set leaf [$driver instance]
+    lassign [[sta::sta_to_db_inst $leaf] getLocation] driver_x driver_y
+    set far {}
+    set sum_x 0
+    set sum_y 0
+    foreach pin $pins {
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+      if {abs($x - $driver_x) + abs($y - $driver_y) > $eco(clock_split_distance) * $dbu} {
+        lappend far $pin
+        incr sum_x $x
+        incr sum_y $y
+      }
+    }
+    if {[llength $far]} {
+      set x [expr {$sum_x / [llength $far] / double($dbu)}]
+      set y [expr {$sum_y / [llength $far] / double($dbu)}]
+      insert_buffer -load_pins $far -buffer_cell $eco(clock_split_buffer) -location [list $x $y] \
+        -buffer_name clkbuf_eco_$round -net_name clknet_eco_$round
+      set net [[sta::sta_to_db_pin [lindex $far 0]] getNet]
+      $net setSigType CLOCK
+      puts [format "clock leaf %s: %d pins moved to %s at (%.1f, %.1f)" [get_full_name $leaf] [llength $far] [$net getName] $x $y]
+      incr split
+      continue
+    }
+    set master [get_property $leaf ref_name]
     set size [lsearch -exact $clock_sizes $master]
     if {$size < 0 || $size == [llength $clock_sizes] - 1} {
-      puts "clock leaf $leaf ($master) is left as it is"
+      puts "clock leaf [get_full_name $leaf] ($master) is left as it is"
       continue
     }
     set larger [lindex $clock_sizes [expr {$size + 1}]]
     if {[replace_cell $leaf $larger]} {
-      puts "clock leaf $leaf: $master to $larger"
+      puts "clock leaf [get_full_name $leaf]: $master to $larger"
       incr resized
     }
   }
@@ -255,6 +287,7 @@ while {$repair && $round < $eco(rounds)} {
   utl::teeFileAppendBegin $report
   puts "round $round"
   puts "  clock leaf buffers sized up           $resized"
+  puts "  clock leaves split                    $split"
   puts "  cells added or changed                [dict size $changed]"
   puts "  nets routed again                     $unrouted of $signal_nets"
   puts "  detailed route violations             $violations"

@@ -111,6 +111,8 @@ set routing(end_iteration) 64
 set eco(setup_margin) 5
 set eco(hold_margin) 3
 set eco(clock_slew_limit) 58
+set eco(clock_split_distance) 15
+set eco(clock_split_buffer) BUFx8_ASAP7_75t_L
 set eco(rounds) 2
 
 # finish
