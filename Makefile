@@ -35,7 +35,7 @@ finish_settings       = design kit placement clock_tree routing finish
 
 STAGES = synth scan floorplan pdn global_place place cts global_route detail_route eco finish
 
-.PHONY: all synth scan floorplan pdn global_place place cts global_route detail_route eco finish check-floorplan check-floorplan-bad flow-check image early views signoff handoff clean FORCE
+.PHONY: all synth scan floorplan pdn global_place place cts global_route detail_route eco finish check-floorplan check-floorplan-bad flow-check image image-routed early views signoff handoff clean FORCE
 
 all: place
 
@@ -121,6 +121,11 @@ flow-check: $(B)/5_place.odb
 	$(OPENROAD) flow/check_flow.tcl 2>&1 | tee $(B)/check_flow.log
 
 image: $(B)/5_place.png
+
+image-routed: $(B)/9_final.png
+
+$(B)/9_final.png: $(B)/9_final.odb flow/image.py
+	$(PYTHON) flow/image.py $(B)/9_final.def $@ routed
 
 $(B)/5_place.png: $(B)/5_place.odb flow/image.py
 	$(PYTHON) flow/image.py $(B)/5_place.def $@

@@ -6,8 +6,10 @@ import klayout.db as db
 import klayout.lay as lay
 
 platform = os.environ["PLATFORM_DIR"]
-macro = sys.argv[3] if len(sys.argv) > 3 else "fakeregfile_32x46"
+# python flow/image.py DEF PNG [routed]
 def_file, png_file = sys.argv[1:3]
+routed = len(sys.argv) > 3 and sys.argv[3] == "routed"
+macro = "fakeregfile_32x46"
 
 options = db.LoadLayoutOptions()
 config = options.lefdef_config
@@ -27,7 +29,7 @@ config.produce_pins = True
 config.produce_lef_pins = False
 config.produce_obstructions = False
 config.produce_via_geometry = False
-config.produce_routing = False
+config.produce_routing = routed
 config.produce_special_routing = False
 
 view = lay.LayoutView()
@@ -81,6 +83,20 @@ for pins in ("M4.PIN", "M5.PIN"):
             properties.dither_pattern = 0
             properties.width = 2
             view.insert_layer(view.end_layers(), properties)
+
+# signal wires, lower layers first
+wire_colors = {"M2": 0x40a040, "M3": 0xd08020, "M4": 0x2080d0, "M5": 0xc03030, "M6": 0x8040c0, "M7": 0x20a0a0}
+if routed:
+    for name, color in wire_colors.items():
+        for info in layout.layer_infos():
+            if info.name in (name, f"{name}.NET"):
+                properties = lay.LayerPropertiesNode()
+                properties.source = f"{info.layer}/{info.datatype}@1"
+                properties.fill_color = color
+                properties.frame_color = color
+                properties.dither_pattern = 1
+                properties.width = 0
+                view.insert_layer(view.end_layers(), properties)
 
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")

@@ -113,7 +113,10 @@ set eco(hold_margin) 3
 set eco(clock_slew_limit) 58
 set eco(clock_split_distance) 15
 set eco(clock_split_buffer) BUFx8_ASAP7_75t_L
-set eco(rounds) 2
+# The detailed route of run 07's repair round stopped with DRT-1231 (a flop's D
+# pin without an access point) in its third pass, so repair rounds are off and
+# the stage only measures.
+set eco(rounds) 0
 
 # finish
 set finish(corners) {slow typical fast}
