@@ -316,4 +316,6 @@ if {$edited} {
   write_db $design(build)/8_eco.odb
 } else {
   file copy $input $design(build)/8_eco.odb
+  # file copy keeps the input's date, which make would read as out of date
+  file mtime $design(build)/8_eco.odb [clock seconds]
 }

@@ -84,7 +84,7 @@ for pins in ("M4.PIN", "M5.PIN"):
             properties.width = 2
             view.insert_layer(view.end_layers(), properties)
 
-# signal wires, lower layers first
+# signal wires, above the cells (later entries are drawn on top)
 wire_colors = {"M2": 0x40a040, "M3": 0xd08020, "M4": 0x2080d0, "M5": 0xc03030, "M6": 0x8040c0, "M7": 0x20a0a0}
 if routed:
     for name, color in wire_colors.items():
@@ -94,8 +94,8 @@ if routed:
                 properties.source = f"{info.layer}/{info.datatype}@1"
                 properties.fill_color = color
                 properties.frame_color = color
-                properties.dither_pattern = 1
-                properties.width = 0
+                properties.dither_pattern = 0
+                properties.width = 1
                 view.insert_layer(view.end_layers(), properties)
 
 view.set_config("background-color", "#ffffff")

@@ -16,10 +16,15 @@ Run    Commit   Stage reached    WNS (ps)  TNS (ps)   Hold      Overflow  DRC   
 04     3180744  placement        -77.7     -340.1     +8.6      0         n/a    9,007      repair to a margin, SLVT out
 05     45713b3  placement        0.0       0.0        +8.9      0         n/a    9,475      lane result copies
 06     45713b3  global route     0.0       0.0        -2.2      0         n/a    10,291     clock tree and global routing
+07     5ab2192  sign-off         0.0       0.0        -10.0     0         0      10,276     first routed and signed pass
+08     2484a01  placement        0.0       0.0        +7.4      0         n/a    9,497      reorder control beside the ready check
 =====  =======  ===============  ========  =========  ========  ========  =====  =========  =====================================
 
 WNS and TNS of runs 03 to 05 are read on global-route parasitics at the end of
 the placement stage; run 02 is read on placement parasitics. Run 06 is read on
 global-route parasitics after the clock tree, with propagated clocks, and its
-hold figure is the worst hold slack at FF after hold repair. No run has reached
-detailed routing, so there is no DRC count yet.
+hold figure is the worst hold slack at FF after hold repair. Run 07 is read by
+the full sign-off run on extracted parasitics: WNS at SS, hold at FF, and the
+DRC count is the router's and the deck's. Run 08 is a placement experiment at
+4 threads on the flow of 2484a01 with its own changes, read like run 05; it was
+not taken into the flow.

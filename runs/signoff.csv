@@ -1,0 +1,20 @@
+name,figure,value
+int_issue,bench_cycles,6207
+int_issue,bench_empty_queue_latency_cycles,6
+int_issue,bench_issue_ops_per_cycle,2
+int_issue,bench_lane_ops_per_cycle,3
+int_issue,bench_retire_ops_per_cycle,3
+int_issue,bench_south_completion_backlog_max,4
+int_issue,cell_area_um2,9184.64
+int_issue,core_area_um2,19010.9
+int_issue,die_area_um2,20068.1
+int_issue,excepted_endpoints,1066
+int_issue,exceptions,14
+int_issue,hold_slack_ns,-0.010008
+int_issue,max_delays_ns,1.06667
+int_issue,period_ns,1.06667
+int_issue,power_mw,34.703
+int_issue,setup_slack_ns,0.002645
+int_issue,synth_cells,65273
+int_issue,timed_endpoints,30572
+int_issue,wire_length_um,578702

@@ -9,7 +9,7 @@ the execution cluster to the south, and retires three operations per cycle from
 a 128-entry reorder payload. The front queue and the reorder payload are held in
 ten `fakeregfile_32x46` macros along the north edge.
 
-![placed layout](runs/placed.png)
+![routed layout, run 07](runs/routed.png)
 
 The design is described in [the specification](doc/specification.rst), its
 ports in [the interface document](doc/interface.rst), the plan review in
@@ -19,12 +19,13 @@ ports in [the interface document](doc/interface.rst), the plan review in
 
 ## Status
 
-Revision A is built through the clock tree and global routing (run 06, commit
-45713b3, on the placement of run 05). Its RTL is frozen at commit 29a1fe8.
-Detailed routing did not converge within the session, so GDS and the full
-sign-off run in both modes are not yet done, and nothing is signed off. The
-checks that are not yet met stand in `signoff/pending`. A clean-clone run of
-`.ci/run` at commit cdc1c8a rebuilt the placement of run 05 byte for byte.
+Revision A is routed, streamed and run through the full sign-off in modes
+`func` and `shift` (run 07, commit 5ab2192, whose netlist and placement are
+those of run 05). Its RTL is frozen at commit 29a1fe8. Sign-off reads SIGNOFF
+FAIL, and nothing is signed off: every check passes except hold on scan links
+and two electrical items, which stand with their figures in `signoff/pending`.
+The figures of that run are recorded in `runs/signoff.csv`. A clean-clone run
+of `.ci/run` at commit cdc1c8a rebuilt the placement of run 05 byte for byte.
 
 | Item | State |
 |---|---|
@@ -32,40 +33,43 @@ checks that are not yet met stand in `signoff/pending`. A clean-clone run of
 | RTL, every unit at full size, `QUEUE_DEPTH` 16 | frozen at 29a1fe8; passes the testbench |
 | reference model and testbench, eleven runs | pass; 100% of lines (628) and branches (178) |
 | mutants | 29 of 30 and 19 of 20 caught; both survivors change no output (review table) |
-| constraints, modes `func` and `shift` | written; `--early` passes |
+| constraints, modes `func` and `shift` | written; `--early` passes; sdc, constrained and exceptions pass on the routed design (run 07) |
 | flow through placement, scan and clock gates in | runs in CI |
 | placed timing at SS within 5% of the period | met: worst setup slack +25.5 ps on global-route parasitics (run 05) |
 | accept path slack of at least 100 ps | met: 180.3 ps on global-route parasitics (run 05) |
-| reorder control beside the ready check | open: the reorder head register lies about 150 um west of the head register; a fence stopped global placement (run 05 record) |
-| clock tree | built: port-register window 40.6 ps at SS and 32.0 ps at FF on global routes (limit 53 ps) |
-| global routing | no overflow; setup WNS 0.0 ps, worst hold slack -2.2 ps at FF (run 06) |
-| detailed routing, GDS, sign-off in both modes | open: detailed routing of run 06 left 4,439 violations after its third pass (mostly M2 end-of-line keep-outs) and was stopped with the session; no GDS or full sign-off run yet |
-| own checks (scan shift, four-state reset, SLVT share, port clocks) | written, each shown to reject a bad input. On run 06: four-state reset passes on the synthesized netlist, SLVT 0%, port-register window 33.9 / 29.2 / 26.5 ps at SS / TT / FF; clock slew at TT misses (65.2 ps against 60 ps at one leaf). scan shift passes through all eight chains (881 to 882 flip-flops, one lockup latch) of the global-routed netlist |
-| hand-off views | make targets written (`make handoff`); LEF and SDC tried on the global-routed database, Liberty not yet, since no extracted database exists |
+| reorder control beside the ready check | open: the reorder head register lies about 140 um west of the head register. A fence cannot serve (run 08 record); moving the reorder banks east of the front queue met it in placement but moves the `rt_` pins against the plan's macro order, and was not taken into the flow |
+| clock tree | built by the tree builder, not as the trunk along the strip that the specification describes; port-register window 32.5 / 28.9 / 27.1 ps at SS / TT / FF on extracted wires (limit 53 ps); register clock pin slew 54.2 ps at TT (limit 60) |
+| routing | global route without overflow; detailed route with 0 violations in six passes (run 07) |
+| sign-off, both modes | run in full (run 07): setup met at every corner (+2.6 ps at SS), hold missed on scan links (-10.0 ps at FF), 23 pins over the slew limit at SS and 73 inputs without a port buffer; DRC, LVS, routing, IR drop, power, clocks and every other check pass |
+| ECO stage after routing | written (`flow/eco.tcl`); its repair round stopped with DRT-1231 in run 07, so it measures only (`eco(rounds)` 0) |
+| own checks (scan shift, four-state reset, SLVT share, port clocks) | pass on the final database of run 07, each shown to reject a bad input: 8 chains of 881 to 882 flip-flops shift, control outputs known after reset, SLVT 0% |
+| hand-off views | `make handoff` builds LEF, Liberty at SS, TT and FF (one session each), SDC, GDS, netlist and SPEF from run 07 |
 | change order (revision B) | open |
 | issue rate of long operations | open: a multiply stream issues 1.80 per cycle at depth 16 (1.63 at L+1) |
 
 ## Targets and results
 
-Figures come from the runs named; run records are in `runs/`.
+Figures come from the runs named; run records are in `runs/`. Sign-off
+figures are those of the full run on run 07 (`runs/signoff.csv`).
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| core clock | 937.5 MHz (1,066.667 ps) | after global routing at SS: WNS 0.0 ps, worst setup slack +20.0 ps | run 06, 45713b3 |
-| hold | no violation at FF | -2.2 ps at FF on global-route parasitics | run 06, 45713b3 |
-| cells | about 50,000 (limit 150,000 synthesized) | 65,273 synthesized (60,091 without buffers and ties); 76,312 after the clock tree, hold repair and global routing, without taps | run 05 and 06, 45713b3 |
+| core clock | 937.5 MHz (1,066.667 ps) | setup met at SS, TT and FF, extracted: worst slack +2.6 ps at SS | run 07, 5ab2192 |
+| hold | no violation | missed on scan links: -10.0 ps at FF, -6.9 ps at TT, -7.5 ps at SS | run 07, 5ab2192 |
+| cells | about 50,000 (limit 150,000 synthesized) | 65,273 synthesized (60,091 logic cells); 76,104 placed after the clock tree, repair and routing, without taps and fill | run 07, 5ab2192 |
 | lane operations per cycle | at least 3 | 3.000 | bench, 29a1fe8 |
 | retired operations per cycle | at least 3 | 3.000 | bench, 29a1fe8 |
 | issues per cycle | at least 2 | 2.000 | bench, 29a1fe8 |
 | empty-queue latency | at most 11 cycles | 6 | bench, 29a1fe8 |
-| outline | 4.5:1, 48% utilization | 300.510 x 66.780 um, 48.0% | run 05, 45713b3 |
-| SLVT share | at most 25% | 0% | run 06, 45713b3 |
-| port-register clock window | 53 ps | 40.6 ps at SS, 32.0 ps at FF (global routes) | run 06, 45713b3 |
-| scan | eight chains within 10% | 8 chains of 881 to 882 flip-flops, 1 lockup latch, shifted in simulation | run 06, 45713b3 |
-| routing layers | M1 to M7 | signals M2 to M7; grid M1, M2 rails and M5, M6, M7 straps fed at M7 pins | run 06 |
-| setup and hold at SS and FF, extracted | no violation | not run | |
-| static IR drop | at most 2% | not run | |
-| DRC, LVS | clean | not run | |
+| outline | 4.5:1, 48% utilization | 300.510 x 66.780 um, 48.0% at the floorplan, 54.1% routed | run 07, 5ab2192 |
+| SLVT share | at most 25% | 0% | run 07, 5ab2192 |
+| port-register clock window | 53 ps | 34.3 ps from the mean (sign-off); span 32.5 / 28.9 / 27.1 ps at SS / TT / FF | run 07, 5ab2192 |
+| clock slew at TT | at most 60 ps | 54.2 ps at the worst register clock pin | run 07, 5ab2192 |
+| scan | eight chains within 10% | 8 chains of 881 to 882 flip-flops, 1 lockup latch, shifted in simulation of the final netlist | run 07, 5ab2192 |
+| routing layers | M1 to M7 | signals M2 to M7; grid M1, M2 rails and M5, M6, M7 straps fed at M7 pins | run 07 |
+| power on the workload | reported | 34.7 mW at TT, of which 20.0 mW in the ten macros | run 07, 5ab2192 |
+| static IR drop | at most 2% | 1.36% (9.5 mV) | run 07, 5ab2192 |
+| DRC, LVS | clean | clean by sign-off (DRC on 44 of 217 windows; LVS traces metal to the cells' pins, the kit has no deck) | run 07, 5ab2192 |
 
 ## Test command
 
