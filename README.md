@@ -25,7 +25,8 @@ those of run 05). Its RTL is frozen at commit 29a1fe8. Sign-off reads SIGNOFF
 FAIL, and nothing is signed off: every check passes except hold on scan links
 and two electrical items, which stand with their figures in `signoff/pending`.
 The figures of that run are recorded in `runs/signoff.csv`. A clean-clone run
-of `.ci/run` at commit cdc1c8a rebuilt the placement of run 05 byte for byte.
+of `.ci/run` at commit 3b686b8 passed and rebuilt the synthesized netlist and
+the placement of run 07 byte for byte.
 
 | Item | State |
 |---|---|
