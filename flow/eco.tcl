@@ -267,11 +267,38 @@ while {$repair && $round < $eco(rounds)} {
   # detailed route
   set drc_report $design(build)/8_eco.drc.rpt
   file delete -force $drc_report
-  detailed_route \
-    -output_drc $drc_report \
-    -droute_end_iter $routing(end_iteration) \
-    -drc_report_iter_step 1 \
-    -verbose 1
+  # The router can stop with DRT-1231 on a pin that has lost its access point
+  # beside the new cells. The nets of that pin's cell are unrouted too, and the
+  # route is run again.
+  set route_log $design(build)/8_eco.route.log
+  for {set attempt 0} {1} {incr attempt} {
+    utl::teeFileBegin $route_log
+    set failed [catch {
+      detailed_route \
+        -output_drc $drc_report \
+        -droute_end_iter $routing(end_iteration) \
+        -drc_report_iter_step 1 \
+        -verbose 1
+    } message]
+    utl::teeFileEnd
+    if {!$failed} {
+      break
+    }
+    set stream [open $route_log]
+    set found [regexp {DRT-1231\] Pin (\S+)/(\S+) does not have access point} [read $stream] -> cell_name pin_name]
+    close $stream
+    if {!$found || $attempt >= $eco(route_retries)} {
+      error $message
+    }
+    set cell [$block findInst $cell_name]
+    puts "route attempt $attempt stopped at $cell_name/$pin_name; its nets are unrouted"
+    foreach iterm [$cell getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
   set violations 0
   if {[file exists $drc_report]} {
     set stream [open $drc_report]

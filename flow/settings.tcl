@@ -113,9 +113,11 @@ set eco(hold_margin) 3
 set eco(clock_slew_limit) 58
 set eco(clock_split_distance) 15
 set eco(clock_split_buffer) BUFx8_ASAP7_75t_L
+set eco(route_retries) 3
 # The detailed route of run 07's repair round stopped with DRT-1231 (a flop's D
 # pin without an access point) in its third pass, so repair rounds are off and
-# the stage only measures.
+# the stage only measures. With the retry below, a trial round on that database
+# got past the stop; rounds stay off until a whole round has been measured.
 set eco(rounds) 0
 
 # finish
