@@ -121,7 +121,9 @@ them misses its margin in `flow/settings.tcl` (group `eco`), a round of repair
 follows: clock leaf buffers are sized up, setup is repaired by sizing and hold
 by buffers, only the new and resized cells are legalized, and only the nets
 that changed are routed again. The stage runs at most `eco(rounds)` rounds and
-measures again after each, with the figures in `8_eco.rpt`. A database that
+measures again after each, with the figures in `8_eco.rpt`. When the router
+stops with DRT-1231 on a pin, the nets of that pin's cell are unrouted and the
+route is run again. Rounds are off (`eco(rounds)` 0) since run 07. A database that
 needs no repair is copied unchanged. A round that leaves routing violations
 stops the stage without a checkpoint and keeps its database as
 `8_eco.failed.odb`. For a test on another database, `ECO_DATABASE`, `ECO_SDC`
