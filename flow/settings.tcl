@@ -117,7 +117,8 @@ set eco(route_retries) 3
 # The detailed route of run 07's repair round stopped with DRT-1231 (a flop's D
 # pin without an access point) in its third pass, so repair rounds are off and
 # the stage only measures. With the retry below, a trial round on that database
-# got past the stop; rounds stay off until a whole round has been measured.
+# got past the stop but ended its 64 passes with 331 violations, mostly M1 and
+# M2 spacing between signal wires and the supply rails.
 set eco(rounds) 0
 
 # finish

@@ -46,7 +46,10 @@ violations after two passes, then stopped in the third::
     [ERROR DRT-1231] Pin lane_slot\[1\].u_lane.r_slot\[55\]$_DFF_P_/D does not have access point
 
 The round was switched off (``eco(rounds)`` 0), and the stage passed the
-routed database on unchanged. A hold repair by threshold-voltage swaps
+routed database on unchanged. A later trial of the same round, with a retry
+that unroutes the named flop's nets and routes again, got past that pass but
+ended its 64 passes with 331 violations (181 M2 and 101 M1 spacing, most of
+them between signal wires, clock nets among them, and the VDD and VSS rails). A hold repair by threshold-voltage swaps
 (launching flip-flops from L to R, which keeps every shape) was tried in a
 separate session; it left setup unreadable (-1,001.7 ps after the swaps) and
 was dropped. The two misses stand in ``signoff/pending``.
