@@ -10,6 +10,7 @@ set block [ord::get_db_block]
 set corners [list $corner]
 source flow/corners.tcl
 set ::clock_tree_built 1
+read_spef $spef
 read_sdc $design(sdc)
 read_spef $spef
 sta::worst_slack_cmd max

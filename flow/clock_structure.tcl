@@ -43,9 +43,12 @@ proc add_cell {master_name name input output x y} {
   return $inst
 }
 
+# Verilog gives a module's instances and nets one name space, and a net named
+# like an instance is also read back wrongly from SPEF, so each net takes the
+# prefix net_ before the name of the buffer that drives it.
 proc add_net {name} {
   global block
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block net_$name]
   $net setSigType CLOCK
   return $net
 }

@@ -16,7 +16,6 @@ set sdc $design(sdc)
 if {[info exists ::env(ECO_SDC)]} {
   set sdc $::env(ECO_SDC)
 }
-read_sdc $sdc
 set_dont_use $placement(dont_use)
 
 set report $design(build)/8_eco.rpt
@@ -49,7 +48,7 @@ proc clock_pin_slews {} {
 # It is run on copies. Once the SPEF is written, each net drops its extracted
 # network and gets its routed wire back.
 proc measure {title} {
-  global block design finish corners eco report figures
+  global block design finish corners eco report figures sdc
   set held {}
   foreach net [$block getNets] {
     set wire [$net getWire]
@@ -67,6 +66,17 @@ proc measure {title} {
   }
   foreach corner $corners {
     read_spef -corner $corner $design(build)/8_eco.spef
+  }
+
+  # The port budgets count from the register nearest the mean clock arrival,
+  # which the constraints pick when they are read. They are read once the
+  # extracted wires are, as in sign-off, and the SPEF again after their loads.
+  if {![info exists ::constraints_read]} {
+    read_sdc $sdc
+    foreach corner $corners {
+      read_spef -corner $corner $design(build)/8_eco.spef
+    }
+    set ::constraints_read 1
   }
 
   set figures(setup) [sta::worst_slack -max -scene slow]
@@ -265,6 +275,12 @@ while {$repair && $round < $eco(rounds)} {
       incr resized
     }
   }
+
+  # slew and capacitance on extracted wires
+  # The case analysis on scan_en is lifted, so that its net is repaired for shift.
+  unset_case_analysis [get_ports $scan(enable)]
+  repair_design -slew_margin $eco(slew_margin) -cap_margin $eco(cap_margin)
+  set_case_analysis 0 [get_ports $scan(enable)]
 
   # timing repair
   # Rebuffering and buffer removal need a global route of the net, which the

@@ -9,7 +9,6 @@ set sdc $design(sdc)
 if {[info exists ::env(FINISH_SDC)]} {
   set sdc $::env(FINISH_SDC)
 }
-read_sdc $sdc
 
 # fill check
 filler_placement $finish(fill_cells)
@@ -17,21 +16,14 @@ global_connect
 check_placement -verbose
 
 # net names
-# Verilog gives a module's instances and nets one name space, and the clock
-# structure names each of its nets after the buffer that drives it. Such a net
-# takes the prefix net_ before the views are written.
-set renamed 0
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {[$block findInst $name] ne "NULL"} {
-    if {[$block findNet net_$name] ne "NULL"} {
-      error "net net_$name exists already"
-    }
-    $net rename net_$name
-    incr renamed
-  }
+# Verilog gives a module's instances and nets one name space.
+set clashes [lmap net [$block getNets] {
+  if {[$block findInst [$net getName]] eq "NULL"} continue
+  $net getName
+}]
+if {[llength $clashes]} {
+  error "[llength $clashes] nets are named like instances, such as [lindex $clashes 0]"
 }
-puts "nets renamed apart from instances: $renamed"
 
 # views
 # The database and DEF are written before extraction, which drops the
@@ -43,6 +35,14 @@ write_verilog -remove_cells $finish(physical_cells) $design(build)/9_final.v
 # timing on extracted parasitics
 extract_parasitics -ext_model_file $finish(rc_rules)
 write_spef $design(build)/9_final.spef
+foreach corner {slow typical fast} {
+  read_spef -corner $corner $design(build)/9_final.spef
+}
+
+# Port budgets count from the register nearest the mean clock arrival, picked
+# when the constraints are read, so they follow the extracted wires, and the
+# SPEF is read again for the loads that they set.
+read_sdc $sdc
 foreach corner {slow typical fast} {
   read_spef -corner $corner $design(build)/9_final.spef
 }

@@ -5,7 +5,6 @@ set block [ord::get_db_block]
 set corners $routing(corners)
 source flow/corners.tcl
 set ::clock_tree_built 1
-read_sdc $design(sdc)
 set_dont_use $placement(dont_use)
 
 # global route
@@ -13,6 +12,13 @@ foreach {layer adjustment} $placement(layer_adjustment) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -verbose -congestion_report_file $design(build)/7_global_route.congestion.rpt
+
+# constraints
+# Port budgets count from the register nearest the mean clock arrival, picked
+# when the constraints are read, so they are read on global-route wires, and
+# the wires are estimated again for the loads that they set.
+estimate_parasitics -global_routing
+read_sdc $design(sdc)
 
 utl::teeFileBegin $design(build)/7_global_route.rpt
 puts "global route, before timing repair"

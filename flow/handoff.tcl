@@ -27,6 +27,7 @@ switch -glob $view {
     # into every arc.
     set ::clock_tree_built 1
     set ::handoff_view 1
+    read_spef $design(build)/9_final.spef
     read_sdc $design(sdc)
     read_spef $design(build)/9_final.spef
     write_timing_model -library_name $design(name)_$corner $out/$design(name)_$corner.lib

@@ -134,10 +134,14 @@ set routing(antenna_iterations) 5
 set routing(end_iteration) 64
 
 # engineering change
-# The stage's own extraction reads setup about 12 ps and hold about 5 ps
-# better than sign-off's, so the round repairs to these margins.
-set eco(setup_margin) 15
-set eco(hold_margin) 8
+# The stage reads setup as sign-off does and hold on ports up to 3 ps worse
+# (one register nearest the mean for three corners, against one a corner).
+# The margins cover the round's new nets, which are estimated until routed:
+# their wires slow the setup paths and only add delay to the hold paths.
+set eco(setup_margin) 10
+set eco(hold_margin) 3
+set eco(slew_margin) 5
+set eco(cap_margin) 5
 set eco(clock_slew_limit) 58
 set eco(clock_split_distance) 15
 set eco(clock_split_buffer) BUFx8_ASAP7_75t_L
