@@ -7,6 +7,26 @@ source flow/corners.tcl
 read_sdc $design(sdc)
 set_dont_use $placement(dont_use)
 
+# port nets
+# Each signal port keeps its buffer at its pin, so that hold and slew repairs
+# put their cells behind the buffer.
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+set port_nets 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$bterm getName] in $clock_ports || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  $net setDoNotTouch 1
+  incr port_nets
+}
+puts "port nets kept from repair: $port_nets"
+
 # register port clock
 # cfg_clk clocks a few dozen registers at the west end, where the tree
 # builder's tree serves.
@@ -23,9 +43,12 @@ clock_tree_synthesis \
 source flow/clock_structure.tcl
 detailed_placement
 
-# The constraints switch to propagated clocks when they are read again.
+# The constraints switch to propagated clocks when they are read again. Port
+# budgets count from the register nearest the mean clock arrival, picked when
+# they are read, so the wires are estimated first.
 set ::clock_tree_built 1
 sta::network_changed
+estimate_parasitics -placement
 read_sdc $design(sdc)
 
 
@@ -136,10 +159,18 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# A leaf that clocks port registers is judged by them alone, since the port
+# budgets count from the mean arrival and the other registers only need the
+# skew between them.
+set port_clock_pins [dict create]
+foreach pin [port_registers] {
+  dict set port_clock_pins [get_full_name $pin] 1
+}
 set sizes $clock_tree(balance_sizes)
 set smallest [dict create]
 set last_step [dict create]
 set all_registers {}
+set port_leaves 0
 foreach level {tap branch leaf} {
   set below [dict create]
   set loads [dict create]
@@ -149,6 +180,16 @@ foreach level {tap branch leaf} {
     set sample {}
     for {set index 0} {$index < [llength $registers]} {incr index $step} {
       lappend sample [get_pins [lindex $registers $index]]
+    }
+    if {$level eq "leaf"} {
+      set ports [lmap name $registers {
+        if {![dict exists $port_clock_pins [string map {\\ {}} $name]]} continue
+        get_pins $name
+      }]
+      if {[llength $ports]} {
+        set sample $ports
+        incr port_leaves
+      }
     }
     dict set below [$inst getName] $sample
     dict set loads [$inst getName] [lmap name [load_pins $inst] {get_pins $name}]
@@ -196,6 +237,9 @@ foreach level {tap branch leaf} {
       incr changed
     }
     puts [format "balance of the %s level, pass %d: median register arrival %.1f ps at SS, %d buffers resized" $level $pass $target $changed]
+    if {$level eq "leaf" && $pass == 0} {
+      puts "leaves judged by their port registers: $port_leaves"
+    }
     if {!$changed} {
       break
     }
@@ -256,6 +300,10 @@ report_clock_slew
 utl::teeFileEnd
 
 # setup repair with propagated clocks
+# The constraints are read again for the register nearest the mean arrival
+# of the balanced tree.
+estimate_parasitics -placement
+read_sdc $design(sdc)
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $clock_tree(setup_margin) -max_passes $clock_tree(repair_passes)
 
