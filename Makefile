@@ -156,36 +156,48 @@ $(B)/views/fakeregfile_32x46.lib: flow/macro_view.py $(PLATFORM_DIR)/lib/NLDM/fa
 signoff: $(B)/9_final.gds $(B)/views/fakeregfile_32x46.lib
 	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(NUM_THREADS) --out build/signoff/$(DESIGN)
 
-# hand-off views, one openroad session each
-HANDOFF_VIEWS = lef lib_ss lib_tt lib_ff sdc
-HANDOFF = $(B)/handoff
-
-handoff: $(HANDOFF)/$(DESIGN).lef $(foreach corner,SS TT FF,$(HANDOFF)/$(DESIGN)_$(corner).lib) $(HANDOFF)/$(DESIGN).sdc \
-         $(HANDOFF)/$(DESIGN).gds $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN).spef
-
-$(HANDOFF)/$(DESIGN).lef: $(B)/9_final.odb flow/handoff.tcl
-	VIEW=lef $(OPENROAD) flow/handoff.tcl 2>&1 | tee $(B)/handoff_lef.log
-
-$(HANDOFF)/$(DESIGN)_%.lib: $(B)/9_final.odb flow/handoff.tcl $(sort $(wildcard constraints/*.sdc))
-	VIEW=lib_$* $(OPENROAD) flow/handoff.tcl 2>&1 | tee $(B)/handoff_lib_$*.log
-
-$(HANDOFF)/$(DESIGN).sdc: $(B)/9_final.odb flow/handoff.tcl $(sort $(wildcard constraints/*.sdc))
-	VIEW=sdc $(OPENROAD) flow/handoff.tcl 2>&1 | tee $(B)/handoff_sdc.log
-
-$(HANDOFF)/$(DESIGN).gds: $(B)/9_final.gds
-	mkdir -p $(@D)
-	cp $< $@
-
-$(HANDOFF)/$(DESIGN).v: $(B)/9_final.odb
-	mkdir -p $(@D)
-	cp $(B)/9_final.v $@
-
-$(HANDOFF)/$(DESIGN).spef: $(B)/9_final.odb
-	mkdir -p $(@D)
-	cp $(B)/9_final.spef $@
-
 include checks/checks.mk
+include eco/eco.mk
+
+# hand-off views
+# One openroad session for each view and corner. Revision B's views are written
+# from its own folder, which flow/handoff.tcl reads as BUILD_DIR.
+HANDOFF_CORNERS = SS TT FF
+handoff_files   = $(addprefix $(1)/handoff/$(DESIGN),.lef $(HANDOFF_CORNERS:%=_%.lib) .sdc .gds .v .spef)
+
+define handoff_rules
+$(1)/handoff/$(DESIGN).lef: $(1)/9_final.odb flow/handoff.tcl
+	BUILD_DIR=$(1) VIEW=lef $$(OPENROAD) flow/handoff.tcl 2>&1 | tee $(1)/handoff_lef.log
+
+$(1)/handoff/$(DESIGN)_%.lib: $(1)/9_final.odb flow/handoff.tcl $$(sort $$(wildcard constraints/*.sdc))
+	BUILD_DIR=$(1) VIEW=lib_$$* $$(OPENROAD) flow/handoff.tcl 2>&1 | tee $(1)/handoff_lib_$$*.log
+
+$(1)/handoff/$(DESIGN).sdc: $(1)/9_final.odb flow/handoff.tcl $$(sort $$(wildcard constraints/*.sdc))
+	BUILD_DIR=$(1) VIEW=sdc $$(OPENROAD) flow/handoff.tcl 2>&1 | tee $(1)/handoff_sdc.log
+
+$(1)/handoff/$(DESIGN).gds: $(1)/9_final.gds
+	mkdir -p $$(@D)
+	cp $$< $$@
+
+$(1)/handoff/$(DESIGN).v: $(1)/9_final.odb
+	mkdir -p $$(@D)
+	cp $(1)/9_final.v $$@
+
+$(1)/handoff/$(DESIGN).spef: $(1)/9_final.odb
+	mkdir -p $$(@D)
+	cp $(1)/9_final.spef $$@
+endef
+
+$(eval $(call handoff_rules,$(B)))
+$(eval $(call handoff_rules,$(REVISION_B)))
+
+.PHONY: handoff-a handoff-b
+
+handoff: handoff-a handoff-b
+
+handoff-a: $(call handoff_files,$(B))
+
+handoff-b: $(call handoff_files,$(REVISION_B))
 
 clean:
 	rm -rf $(B)
-include eco/eco.mk
