@@ -191,13 +191,39 @@ endef
 $(eval $(call handoff_rules,$(B)))
 $(eval $(call handoff_rules,$(REVISION_B)))
 
-.PHONY: handoff-a handoff-b
+.PHONY: handoff-a handoff-b manifest manifest-a manifest-b manifest-bad
 
 handoff: handoff-a handoff-b
 
 handoff-a: $(call handoff_files,$(B))
 
 handoff-b: $(call handoff_files,$(REVISION_B))
+
+# manifests
+# A manifest names the commit checked out when it is written, so it is written
+# right after the views and before the next commit. RUN_A and RUN_B name the runs.
+manifest: manifest-a manifest-b
+
+manifest-a: $(call handoff_files,$(B))
+	$(PYTHON) flow/manifest.py --revision A --run "$(RUN_A)" --output runs/handoff_revision_a.csv $^
+
+manifest-b: $(call handoff_files,$(REVISION_B))
+	$(PYTHON) flow/manifest.py --revision B --run "$(RUN_B)" --output runs/handoff_revision_b.csv $^
+
+# The manifest must refuse revision A's folder with one view gone and one empty.
+manifest-bad: $(call handoff_files,$(B))
+	rm -rf $(B)/tests/handoff_bad
+	mkdir -p $(B)/tests/handoff_bad
+	ln -s $(abspath $^) $(B)/tests/handoff_bad/
+	rm $(B)/tests/handoff_bad/$(DESIGN)_TT.lib $(B)/tests/handoff_bad/$(DESIGN).sdc
+	touch $(B)/tests/handoff_bad/$(DESIGN).sdc
+	rm -f $(B)/tests/handoff_bad.csv
+	if $(PYTHON) flow/manifest.py --revision A --run bad --output $(B)/tests/handoff_bad.csv \
+	   $(patsubst $(B)/handoff/%,$(B)/tests/handoff_bad/%,$^) > $(B)/tests/manifest.log 2>&1; then \
+	  echo "manifest passed a folder with a missing and an empty view"; exit 1; fi
+	if test -e $(B)/tests/handoff_bad.csv; then echo "manifest written for a bad folder"; exit 1; fi
+	$(call expect_lines,tests/cases/handoff_missing_view.expected,$(B)/tests/manifest.log,manifest)
+	echo "manifest rejected the missing and the empty view"
 
 clean:
 	rm -rf $(B)
