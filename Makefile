@@ -191,7 +191,7 @@ endef
 $(eval $(call handoff_rules,$(B)))
 $(eval $(call handoff_rules,$(REVISION_B)))
 
-.PHONY: handoff-a handoff-b manifest manifest-a manifest-b manifest-bad
+.PHONY: handoff-a handoff-b manifest manifest-a manifest-b manifest-bad compare-views compare-views-bad
 
 handoff: handoff-a handoff-b
 
@@ -224,6 +224,20 @@ manifest-bad: $(call handoff_files,$(B))
 	if test -e $(B)/tests/handoff_bad.csv; then echo "manifest written for a bad folder"; exit 1; fi
 	$(call expect_lines,tests/cases/handoff_missing_view.expected,$(B)/tests/manifest.log,manifest)
 	echo "manifest rejected the missing and the empty view"
+
+# pins and timing arcs of the two revisions
+compare-views: $(call handoff_files,$(B)) $(call handoff_files,$(REVISION_B))
+	$(PYTHON) checks/compare_views.py $(DESIGN) $(B)/handoff $(REVISION_B)/handoff
+
+# Revision A must compare equal to itself and differ from an edited copy.
+compare-views-bad: $(call handoff_files,$(B))
+	$(PYTHON) checks/compare_views.py $(DESIGN) $(B)/handoff $(B)/handoff
+	$(PYTHON) tests/cases/view_edits.py $(DESIGN) $(B)/handoff $(B)/tests/view_edits
+	if $(PYTHON) checks/compare_views.py $(DESIGN) $(B)/handoff $(B)/tests/view_edits \
+	   > $(B)/tests/compare_views.log 2>&1; then \
+	  echo "compare_views passed an edited copy"; exit 1; fi
+	$(call expect_lines,tests/cases/view_edits.expected,$(B)/tests/compare_views.log,compare_views)
+	echo "compare_views rejected the edited copy"
 
 clean:
 	rm -rf $(B)

@@ -10,7 +10,8 @@ export CHECK_TIMEOUT
 
 checks: check-scan-shift check-reset-xstate check-slvt check-port-clocks
 
-checks-bad: check-scan-shift-bad check-reset-xstate-bad check-slvt-bad check-port-clocks-bad
+checks-bad: check-scan-shift-bad check-reset-xstate-bad check-slvt-bad check-port-clocks-bad \
+            compare-views-bad manifest-bad
 
 # lines that a rejected input's log must hold
 define expect_lines
