@@ -121,3 +121,78 @@ The south:
 - reports no two completions in one cycle with the same entry or ``rob_id``,
 - drops all work issued before ``iss_flush`` and reports none of it from the
   second cycle after ``iss_flush``.
+
+Revisions
+=========
+
+The two revisions differ in the rule by which the head group enters the
+out-of-order queue. Revision A accepts the group when at least three entries
+are free after those claimed by the group in R. Revision B requires five,
+unless the head group holds the oldest unretired operation (see *int_issue
+specification*, *Head accept*). Revision B is made from the routed database of
+revision A by an ECO that changes only the accept term beside the front
+queue's read-enable logic and keeps the rest of the layout. The cells that the
+ECO adds, moves and resizes, and the setup slack of the accept path at SS on
+extracted parasitics in both revisions, are given in the run record of the
+revision B ECO (see *Runs*).
+
+Everything that the top sees is the same in both revisions: the outline, the
+ports, the pins with their directions, layers and positions, the power grid
+with its M7 supply pins, the clock tree, and the timing arcs of the Liberty
+views, of which only the values differ. Revision B's sign-off configuration
+holds the ports, pins, pin order, outline and clock tree of revision A's
+database, and ``make compare-views`` compares the views of the two revisions
+(see `Hand-off views`_).
+
+Revision B holds two more entries back from the accept, so streams of long
+operations issue more slowly. The workload run of the testbench measures, with
+the south at its stated latency L (see *int_issue specification*, *Depth*):
+
+=======================  ==========  ==========
+Stream, issues a cycle   Revision A  Revision B
+=======================  ==========  ==========
+multiplies (L = 3)       1.80        1.50
+loads (L = 4)            1.64        1.34
+=======================  ==========  ==========
+
+Single-cycle operations issue at two per cycle in both revisions, and both
+meet the throughput targets of the specification. Both revisions are
+delivered, and the choice between them awaits approval on customer traces.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of both revisions, those of revision A into
+``build/int_issue/handoff/`` and those of revision B into
+``build/int_issue_b/handoff/``. ``make handoff-a`` and ``make handoff-b`` write
+one revision. Each view is written from the revision's final database in an
+OpenROAD session of its own, and each Liberty corner in its own session.
+
+============================  ==================================================
+File                          Contents
+============================  ==================================================
+``int_issue.gds``             layout
+``int_issue.lef``             abstract: outline, signal pins, M7 supply pins,
+                              obstructions on M1 to M7
+``int_issue_SS.lib``,         timing model at SS, TT and FF on extracted
+``int_issue_TT.lib``,         parasitics, with the clock latency to the port
+``int_issue_FF.lib``          registers
+``int_issue.v``               netlist
+``int_issue.spef``            extracted parasitics
+``int_issue.sdc``             constraints of mode ``func``
+============================  ==================================================
+
+``make manifest RUN_A=name RUN_B=name`` lists each folder in
+``runs/handoff_revision_a.csv`` and ``runs/handoff_revision_b.csv``: every file
+with its size and SHA-256, the run that built it, and the commit checked out
+when the manifest is written, with a note whether tracked files were modified.
+A manifest is therefore written right after its views are built. The script
+refuses a folder with a view missing, an empty view or a file that is not a
+view, and then writes nothing.
+
+``make compare-views`` reads the LEF and the three Liberty views of both
+revisions. It compares the macro size and each pin's name, direction, use and
+shapes in the LEF, and each pin's name, direction, clock and bus attributes and
+every timing arc (pin, related pin, timing type and sense) in the Liberty
+views. It prints SAME, or every difference, and fails on a difference or on a
+view that it cannot read.

@@ -55,7 +55,7 @@ its steps.
 | sign-off, both modes | run in full (run 10): SIGNOFF OPEN, open items slack and electrical as above; DRC, LVS, routing, IR drop, power, clocks, equivalence, gate simulation, bench (twelve runs), coverage, mutants and every other check pass |
 | ECO stage after routing | one repair round (`eco(rounds)` 1): the causes of its earlier failures are found and fixed (run 09 record); on run 10 it changed 73 cells and routed 158 nets again with 0 violations in 17 minutes (27 GB) |
 | own checks (scan shift, four-state reset, SLVT share, port clocks) | scan shift, reset and SLVT pass on run 10; the port-clock check fails at SS: port register arrivals span 61.9 ps against its 53 ps window (largest offset from the mean 33.4 ps), and passes at TT and FF |
-| hand-off views | `make handoff` built LEF, Liberty at SS, TT and FF (one session each), SDC, GDS, netlist and SPEF of revision A from run 10 (not committed); revision B's views are open |
+| hand-off views | `make handoff` builds both revisions, each into its own folder; from run 10 it built LEF, Liberty at SS, TT and FF (one session each), SDC, GDS, netlist and SPEF of revision A (not committed), byte for byte the same as the earlier single-revision rule; `make manifest-a` listed them (not committed, because it names the current commit, not 88dfcaf), and `make compare-views-bad` and `make manifest-bad` passed on them; revision B's views, the comparison of the two revisions and the committed manifests are open |
 | change order (revision B) | RTL patch (`eco/revision_b.patch`), `make revision-b`, sign-off configuration with the 300-cell goals and the cell-count check written; the ECO on the routed database, its sign-off and the hand-off views of both revisions are open |
 | issue rate of long operations | measured by the workload run (specification, *Depth*): multiply stream 1.80 per cycle in revision A and 1.50 in revision B, load stream 1.64 and 1.34 (1.64, 1.50, 1.34 and 1.20 at L+1); awaiting the performance architects' decision on revision B |
 | release 1.0 | not made |
@@ -149,9 +149,15 @@ finish stage, and `BUILD_DIR` names the folder of both.
 `make signoff` runs the flow to GDS, writes the macro's power view
 (`make views`) and runs the full sign-off. `make handoff` writes the LEF, the
 Liberty views at SS, TT and FF (one OpenROAD session each), the SDC, and copies
-the GDS, netlist and SPEF into `build/int_issue/handoff/`. `make checks` runs
-the project's own checks (`checks/README.rst`), and `make checks-bad` shows each
-of them rejecting a bad input.
+the GDS, netlist and SPEF of revision A into `build/int_issue/handoff/` and
+those of revision B into `build/int_issue_b/handoff/` (`make handoff-a` and
+`make handoff-b` for one revision). `make manifest RUN_A=name RUN_B=name`
+lists every view with its size and SHA-256, the run and the commit in
+`runs/handoff_revision_a.csv` and `runs/handoff_revision_b.csv`, and
+`make compare-views` checks that the two revisions' LEF and Liberty views have
+the same pins and timing arcs (integration notes, *Hand-off views*).
+`make checks` runs the project's own checks (`checks/README.rst`), and
+`make checks-bad` shows each of them rejecting a bad input.
 
 `make clock-report` writes the core clock's arrival by tap, gated against
 ungated registers, and the slew at register, clock-gate and macro clock pins,
