@@ -204,12 +204,11 @@ foreach level {tap branch leaf} {
 
 detailed_placement
 
-# The clones load the enables and scan_en, which get their buffers here. The
-# case analysis on scan_en is lifted, as in placement.
-unset_case_analysis [get_ports $scan(enable)]
+source flow/scan_enable_structure.tcl
+
+# The clones load the enables, which get their buffers here.
 estimate_parasitics -placement
 repair_design
-set_case_analysis 0 [get_ports $scan(enable)]
 detailed_placement
 estimate_parasitics -placement
 
@@ -316,7 +315,9 @@ detailed_placement
 # Legalizing the repairs moves registers, so the gate leaves are checked
 # again, and a branch that a new clone loads beyond clock_tree(leaf_slew) at SS
 # takes the next size.
+scan_enable_hold 0
 split_gate_leaves
+scan_enable_hold 1
 set sizes $clock_tree(balance_sizes)
 for {set pass 0} {$pass < 2} {incr pass} {
   estimate_parasitics -placement

@@ -7,6 +7,7 @@ source flow/corners.tcl
 set ::clock_tree_built 1
 read_sdc $design(sdc)
 set_dont_use $placement(dont_use)
+source flow/scan_enable_report.tcl
 
 # global route
 foreach {layer adjustment} $placement(layer_adjustment) {
@@ -25,11 +26,9 @@ utl::teeFileEnd
 
 # timing repair on global-route parasitics
 # Slew and capacitance are repaired with a margin, because extraction reads
-# long nets slower than these estimates.
-# The case analysis on scan_en is lifted, so that its net is repaired for shift.
-unset_case_analysis [get_ports $scan(enable)]
+# long nets slower than these estimates. The scan_en structure of the clock
+# tree stage is dont_touch, so the repair leaves it alone.
 repair_design -slew_margin $routing(slew_margin) -cap_margin $routing(cap_margin)
-set_case_analysis 0 [get_ports $scan(enable)]
 repair_timing -setup -setup_margin $routing(setup_margin) -max_passes $routing(repair_passes)
 repair_timing -hold -hold_margin $routing(hold_margin)
 global_route -start_incremental
@@ -46,6 +45,10 @@ puts "after timing repair, global-route parasitics"
 estimate_parasitics -global_routing
 report_stage
 check_antennas
+utl::teeFileEnd
+
+utl::teeFileBegin $design(build)/7_global_route.scan_enable.rpt
+report_scan_enable "global-route parasitics"
 utl::teeFileEnd
 
 write_db $design(build)/7_global_route.odb
