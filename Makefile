@@ -35,7 +35,7 @@ finish_settings       = design kit placement clock_tree routing finish
 
 STAGES = synth scan floorplan pdn global_place place cts global_route detail_route eco finish
 
-.PHONY: all synth scan floorplan pdn global_place place cts global_route detail_route eco finish check-floorplan check-floorplan-bad flow-check image image-routed image-clock clock-report early views signoff handoff clean FORCE
+.PHONY: all synth scan floorplan pdn global_place place cts global_route detail_route eco finish check-floorplan check-floorplan-bad flow-check image image-routed image-clock clock-report scan-enable-report early views signoff handoff clean FORCE
 
 all: place
 
@@ -135,6 +135,13 @@ clock-report: $(foreach corner,slow typical fast,$(B)/clock_report_$(corner).txt
 
 $(B)/clock_report_%.txt: $(B)/9_final.odb flow/clock_report.tcl
 	CORNER=$* $(OPENROAD) flow/clock_report.tcl 2>&1 | tee $(B)/clock_report_$*.log
+
+# scan_en slews at three corners on global routes
+scan-enable-report: $(B)/scan_enable_report.txt
+
+$(B)/scan_enable_report.txt: $(B)/7_global_route.odb flow/scan_enable_read.tcl flow/scan_enable_report.tcl
+	$(OPENROAD) flow/scan_enable_read.tcl 2>&1 | tee $(B)/scan_enable_report.log
+	sed -n '/^scan_en distribution/,$$p' $(B)/scan_enable_report.log > $@
 
 image-clock: $(B)/9_final_clock.png
 

@@ -1,0 +1,23 @@
+# scan_en figures at SS, TT and FF on a global-routed database
+source flow/settings.tcl
+
+set input $design(build)/7_global_route.odb
+if {[info exists ::env(SCAN_ENABLE_DATABASE)]} {
+  set input $::env(SCAN_ENABLE_DATABASE)
+}
+read_db $input
+set block [ord::get_db_block]
+set corners $finish(corners)
+source flow/corners.tcl
+set ::clock_tree_built 1
+read_sdc $design(sdc)
+source flow/scan_enable_report.tcl
+
+estimate_parasitics -global_routing
+report_scan_enable "global-route parasitics, $input"
+
+# insertion of the tree
+# Both modes hold scan_en by case analysis, so its paths are timed only here,
+# with the case lifted, against the core clock.
+unset_case_analysis [get_ports $scan(enable)]
+report_checks -from [get_ports $scan(enable)] -path_delay max -scenes slow -digits 1
