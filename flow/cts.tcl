@@ -353,6 +353,7 @@ utl::teeFileAppendBegin $design(build)/6_cts.rpt
 puts "after timing repair, placement parasitics"
 estimate_parasitics -placement
 report_stage
+report_scan_enable "placement parasitics"
 utl::teeFileEnd
 
 write_db $design(build)/6_cts.odb

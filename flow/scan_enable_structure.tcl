@@ -120,8 +120,3 @@ proc scan_enable_hold {hold} {
   }
 }
 scan_enable_hold 1
-
-estimate_parasitics -placement
-utl::teeFileBegin $design(build)/6_cts.scan_enable.rpt
-report_scan_enable "placement estimates"
-utl::teeFileEnd

@@ -128,11 +128,11 @@ set scan_enable(trunk_buffer) BUFx16f_ASAP7_75t_L
 set scan_enable(branch_buffer) BUFx8_ASAP7_75t_L
 set scan_enable(leaf_buffer) BUFx4_ASAP7_75t_L
 set scan_enable(sizes) {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
-set scan_enable(leaf_loads) 56
-set scan_enable(leaf_diameter) 36
+set scan_enable(leaf_loads) 32
+set scan_enable(leaf_diameter) 26
 set scan_enable(branch_fanout) 8
 set scan_enable(branch_diameter) 40
-set scan_enable(slew_target) 220
+set scan_enable(slew_target) 180
 set scan_enable(sizing_passes) 4
 
 # routing
