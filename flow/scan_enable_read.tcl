@@ -17,7 +17,9 @@ estimate_parasitics -global_routing
 report_scan_enable "global-route parasitics, $input"
 
 # insertion of the tree
-# Both modes hold scan_en by case analysis, so its paths are timed only here,
-# with the case lifted, against the core clock.
+# Both modes hold scan_en by case analysis. The case is lifted here to read
+# the latest path from the port to an SE pin of the core clock at SS, whose
+# arrival less the port's is the tree's insertion delay. Its slack has no
+# meaning.
 unset_case_analysis [get_ports $scan(enable)]
-report_checks -from [get_ports $scan(enable)] -path_delay max -scenes slow -digits 1
+report_checks -from [get_ports $scan(enable)] -to [get_clocks clk] -path_delay max -scenes slow -digits 1
