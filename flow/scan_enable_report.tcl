@@ -1,7 +1,4 @@
-# scan_en distribution figures
-# Buffers by level, their worst fanout and span, and the worst slews of the
-# tree at each loaded corner. The case analysis on scan_en is lifted while the
-# slews are read, because a constant net has none.
+# scan_en tree from the port buffer
 proc scan_enable_tree {} {
   global block scan
   set port_net [[$block findBTerm $scan(enable)] getNet]
@@ -114,6 +111,8 @@ proc report_scan_enable {title} {
   puts "  SE loads: [llength $loads]"
 
   # worst slews
+  # A constant net has no slew, so the case analysis is lifted while they are
+  # read.
   unset_case_analysis [get_ports $scan(enable)]
   sta::worst_slack_cmd max
   set tree_pins [lmap iterm $loads {scan_enable_pin $iterm}]
