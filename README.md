@@ -124,7 +124,7 @@ repeat exactly.
 | power grid | `flow/pdn.tcl` | `4_pdn.odb` |
 | global placement | `flow/global_place.tcl` | `5_1_global_place.odb` |
 | scan stitch, repair, legalization | `flow/place.tcl` | `5_place.odb` |
-| clock structure, scan chains by leaf, setup and hold repair | `flow/cts.tcl`, `flow/clock_structure.tcl`, `flow/scan_restitch.tcl` | `6_cts.odb` |
+| clock structure, scan_en tree, scan chains by leaf, setup and hold repair | `flow/cts.tcl`, `flow/clock_structure.tcl`, `flow/scan_enable_structure.tcl`, `flow/scan_restitch.tcl` | `6_cts.odb` |
 | global route, repair, antennas | `flow/global_route.tcl` | `7_global_route.odb` |
 | fill, detailed route | `flow/detail_route.tcl` | `8_detail_route.odb` |
 | extraction, timing and clock slew repair (ECO) | `flow/eco.tcl` | `8_eco.odb` |
@@ -158,6 +158,9 @@ ungated registers, and the slew at register, clock-gate and macro clock pins,
 from the final database's extracted wires at SS, TT and FF. `make image-clock`
 draws the clock nets over the placement (`runs/clock_tree.png`), and
 `make image-routed` the routed layout (`runs/routed.png`).
+`make scan-enable-report` writes the `scan_en` tree by level and its worst
+slews at SS, TT and FF on the global-route database (`SCAN_ENABLE_DATABASE`
+names another one).
 
 Settings are arranged by stage in `flow/settings.tcl`; constraints by mode in
 `constraints/`.
