@@ -15,8 +15,8 @@ floorplan_inputs    = $(B)/2_scan.odb flow/floorplan.tcl
 pdn_inputs          = $(B)/3_floorplan.odb flow/pdn.tcl
 global_place_inputs = $(B)/4_pdn.odb flow/global_place.tcl $(sort $(wildcard constraints/*.sdc))
 place_inputs        = $(B)/5_1_global_place.odb flow/place.tcl flow/scan_stitch.tcl design.json $(sort $(wildcard constraints/*.sdc))
-cts_inputs          = $(B)/5_place.odb flow/cts.tcl flow/clock_structure.tcl flow/scan_restitch.tcl flow/corners.tcl $(sort $(wildcard constraints/*.sdc))
-global_route_inputs = $(B)/6_cts.odb flow/global_route.tcl flow/corners.tcl $(sort $(wildcard constraints/*.sdc))
+cts_inputs          = $(B)/5_place.odb flow/cts.tcl flow/clock_structure.tcl flow/scan_restitch.tcl flow/scan_enable_structure.tcl flow/scan_enable_report.tcl flow/corners.tcl $(sort $(wildcard constraints/*.sdc))
+global_route_inputs = $(B)/6_cts.odb flow/global_route.tcl flow/scan_enable_report.tcl flow/corners.tcl $(sort $(wildcard constraints/*.sdc))
 detail_route_inputs = $(B)/7_global_route.odb flow/detail_route.tcl flow/corners.tcl $(sort $(wildcard constraints/*.sdc))
 eco_inputs          = $(B)/8_detail_route.odb flow/eco.tcl flow/corners.tcl $(sort $(wildcard constraints/*.sdc))
 finish_inputs       = $(B)/8_eco.odb flow/finish.tcl flow/gds.py flow/corners.tcl $(sort $(wildcard constraints/*.sdc))
@@ -27,7 +27,7 @@ floorplan_settings    = design kit floorplan
 pdn_settings          = design kit pdn
 global_place_settings = design kit floorplan placement
 place_settings        = design kit floorplan scan placement
-cts_settings          = design kit placement clock_tree
+cts_settings          = design kit scan placement clock_tree scan_enable
 global_route_settings = design kit placement clock_tree routing
 detail_route_settings = design kit placement clock_tree routing finish
 eco_settings          = design kit placement clock_tree routing finish eco
@@ -35,7 +35,7 @@ finish_settings       = design kit placement clock_tree routing finish
 
 STAGES = synth scan floorplan pdn global_place place cts global_route detail_route eco finish
 
-.PHONY: all synth scan floorplan pdn global_place place cts global_route detail_route eco finish check-floorplan check-floorplan-bad flow-check image image-routed image-clock clock-report early views signoff handoff clean FORCE
+.PHONY: all synth scan floorplan pdn global_place place cts global_route detail_route eco finish check-floorplan check-floorplan-bad flow-check image image-routed image-clock clock-report scan-enable-report early views signoff handoff clean FORCE
 
 all: place
 
@@ -135,6 +135,13 @@ clock-report: $(foreach corner,slow typical fast,$(B)/clock_report_$(corner).txt
 
 $(B)/clock_report_%.txt: $(B)/9_final.odb flow/clock_report.tcl
 	CORNER=$* $(OPENROAD) flow/clock_report.tcl 2>&1 | tee $(B)/clock_report_$*.log
+
+# scan_en slews at three corners on global routes
+scan-enable-report: $(B)/scan_enable_report.txt
+
+$(B)/scan_enable_report.txt: $(B)/7_global_route.odb flow/scan_enable_read.tcl flow/scan_enable_report.tcl
+	$(OPENROAD) flow/scan_enable_read.tcl 2>&1 | tee $(B)/scan_enable_report.log
+	sed -n '/^scan_en distribution/,$$p' $(B)/scan_enable_report.log > $@
 
 image-clock: $(B)/9_final_clock.png
 
