@@ -7,7 +7,8 @@ KIT_SEQ_MODEL   = $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.
 
 revision_b_copied = rtl tb model
 revision_b_paths  = def moved: if test("^(rtl|tb|model)/") then $$copy + . else . end; \
-                    .files |= map(moved) | .bench.files |= map(moved) | .model |= moved
+                    .files |= map(moved) | .bench.files |= map(moved) | .model |= moved | \
+                    .bench.defines = ["REVISION_B"]
 
 .PHONY: revision-b revision-b-synth revision-b-lint revision-b-bench check-eco-cells check-eco-cells-bad
 
