@@ -58,6 +58,19 @@ package int_issue_model;
     endcase
   endfunction
 
+  // head accept of the revision under test
+`ifdef REVISION_B
+  localparam int ACCEPT_FREE = 5;
+`else
+  localparam int ACCEPT_FREE = 3;
+`endif
+  localparam int OLDEST_FREE = 3;
+
+  // free entries less those claimed by the group in R
+  function automatic bit head_accepts(input int free, input int claimed, input bit holds_oldest);
+    return free - claimed >= ACCEPT_FREE || (holds_oldest && free - claimed >= OLDEST_FREE);
+  endfunction
+
   function automatic bit writes_register(input logic [5:0] opcode);
     return !is_branch(opcode) && opcode != OP_STORE;
   endfunction

@@ -133,6 +133,7 @@ module int_issue_tb;
     int write_cycle;
     int issue_count;
     int issue_cycle;
+    int issue_entry;
     int complete_cycle;
     int expect_lane;
     int mark;
@@ -250,13 +251,7 @@ module int_issue_tb;
   int chain_issue_mark[$];
   int probe_seq[$];
 
-  // head accept: the revision's threshold, and the groups followed through H
-`ifdef REVISION_B
-  localparam int ACCEPT_FREE = 5;
-`else
-  localparam int ACCEPT_FREE = 3;
-`endif
-  localparam int OLDEST_FREE = 3;
+  // groups followed through H
   localparam int QUEUE_DEPTH = 16;
 
   typedef struct {
@@ -461,6 +456,7 @@ module int_issue_tb;
       r.sent_cycle = -1;
       r.write_cycle = -1;
       r.issue_cycle = -1;
+      r.issue_entry = -1;
       r.complete_cycle = -1;
       r.expect_lane = t.expect_lane;
       r.mark = t.mark;
@@ -634,6 +630,7 @@ module int_issue_tb;
       end
       ops[seq].issue_count++;
       ops[seq].issue_cycle = now;
+      ops[seq].issue_entry = entry;
       if (ops[seq].mark >= MARK_CHAIN && ops[seq].mark <= MARK_CHAIN_B) begin
         chain_issue_cycle.push_back(now);
         chain_issue_mark.push_back(ops[seq].mark);
@@ -957,7 +954,7 @@ module int_issue_tb;
       g.reported = 1'b1;
     end
     accept_decisions++;
-    if (free - claimed >= ACCEPT_FREE || (oldest && free - claimed >= OLDEST_FREE)) begin
+    if (head_accepts(free, claimed, oldest)) begin
       g.leave = now;
       g.claims = 0;
       for (int k = 0; k < g.size; k++)
@@ -2127,50 +2124,102 @@ module int_issue_tb;
       south_backlog_max = backlog_before;
   endtask
 
+  // Queue-bound operations, which nothing frees, are sent in groups of three from the first.
+  // Where that would start a group above entry QUEUE_DEPTH - ACCEPT_FREE, the groups of three
+  // are formed from the last, because such a group would wait at H for entries.
+  function automatic void push_queue_fill(input template_t order[$]);
+    int size;
+    size = 3;
+    if ((order.size() - 1) / 3 * 3 > QUEUE_DEPTH - ACCEPT_FREE && order.size() % 3 != 0)
+      size = order.size() % 3;
+    while (order.size() != 0) begin
+      template_t g[3];
+      if (size > order.size())
+        size = order.size();
+      for (int i = 0; i < size; i++)
+        g[i] = order.pop_front();
+      push_group(g[0], g[1], g[2], size);
+      size = 3;
+    end
+  endfunction
+
   // An operation written into the queue in the cycle in which its single-cycle producer in
   // entry k is selected must be ready in the next cycle.
+  //
+  // The consumer's group is at H while the producer's group is in R, so k waiting entries
+  // reach entry QUEUE_DEPTH - 1 - ACCEPT_FREE at most. The two entries above take
+  // QUEUE_DEPTH - 2 - ACCEPT_FREE waiting entries, a ready operation alone for the higher one,
+  // and a group of a ready operation, one that depends on it and the producer, which depends
+  // on the second. The ready operations free their entries one cycle apart, so the consumer's
+  // group is accepted as the second is selected and is written as the producer is selected.
   task automatic test_insert_meets_select();
     int late;
+    int staggered;
     set_lane_disable(1'b1);
     slow_cycles = 40;
     late = 0;
+    staggered = 0;
     cases.delete();
     for (int k = 0; k <= 12; k++)
       cases.push_back('{k, 0, 0, 0, 0, 0});
     foreach (cases[c]) begin
       template_t fill[$];
       int k;
+      int waiting;
       int loaded;
       int produced;
+      int consumer;
       k = cases[c].distance;
+      waiting = k <= QUEUE_DEPTH - 1 - ACCEPT_FREE ? k : QUEUE_DEPTH - 2 - ACCEPT_FREE;
       wait_drained();
+      follow_start();
       probe_seq.delete();
       loaded = fresh();
-      if (k > 0)
+      if (waiting > 0)
         fill.push_back(load(loaded, base_reg(), 1'b1));
-      for (int i = 1; i < k; i++)
+      for (int i = 1; i < waiting; i++)
         fill.push_back(mul(fresh(), loaded, base_reg()));
-      while (fill.size() != 0) begin
-        template_t g[3];
-        int size;
-        size = fill.size() < 3 ? fill.size() : 3;
-        for (int i = 0; i < size; i++)
-          g[i] = fill.pop_front();
-        push_group(g[0], g[1], g[2], size);
-      end
+      push_queue_fill(fill);
       produced = fresh();
-      push_group(probe(alu(OP_ADD, produced, base_reg(), base_reg())), .size(1));
+      if (waiting == k) begin
+        push_group(probe(alu(OP_ADD, produced, base_reg(), base_reg())), .size(1));
+      end else begin
+        int first;
+        int second;
+        staggered++;
+        if (k - waiting == 3)
+          push_group(alu(OP_XOR, fresh(), base_reg(), base_reg()), .size(1));
+        first = fresh();
+        second = fresh();
+        push_group(alu(OP_ADD, first, base_reg(), base_reg()),
+                   alu(OP_OR, second, first, base_reg()),
+                   probe(alu(OP_ADD, produced, second, base_reg())));
+      end
       push_group(probe(alu(OP_SUB, fresh(), produced, base_reg())), .size(1));
       wait_drained();
+      follow_check();
+      follow_head = 1'b0;
+      consumer = -1;
+      foreach (followed[i])
+        if (probe_seq.size() == 2 && followed[i].first == probe_seq[1])
+          consumer = i;
       if (probe_seq.size() != 2 ||
           ops[probe_seq[1]].issue_cycle != ops[probe_seq[0]].issue_cycle + 1) begin
         late++;
         fail($sformatf("consumer written as its producer in entry %0d was selected did not issue in the next cycle",
                        k));
+      end else if (ops[probe_seq[0]].issue_entry != k) begin
+        fail($sformatf("insert meets select case for entry %0d: the producer issued from entry %0d",
+                       k, ops[probe_seq[0]].issue_entry));
+      end else if (consumer < 0 || followed[consumer].leave != ops[probe_seq[0]].issue_cycle - 2) begin
+        fail($sformatf("insert meets select case for entry %0d: the consumer was written in cycle %0d, its producer selected in cycle %0d",
+                       k, consumer < 0 ? -1 : followed[consumer].leave + 1,
+                       ops[probe_seq[0]].issue_cycle - 1));
       end
     end
     set_lane_disable(1'b0);
-    $display("insert meets select: 13 entry positions, %0d late", late);
+    $display("insert meets select: 13 entry positions, %0d through a staggered fill, %0d late",
+             staggered, late);
   endtask
 
   // Entries a and b wake in one cycle with no other entry ready, so both issue together and
@@ -2204,14 +2253,7 @@ module int_issue_tb;
           order.push_back(probe(alu(e == a ? OP_ADD : OP_XOR, fresh(), product, base_reg())));
         else
           order.push_back(mul(fresh(), loaded, base_reg()));
-      while (order.size() != 0) begin
-        template_t g[3];
-        int size;
-        size = order.size() < 3 ? order.size() : 3;
-        for (int i = 0; i < size; i++)
-          g[i] = order.pop_front();
-        push_group(g[0], g[1], g[2], size);
-      end
+      push_queue_fill(order);
       wait_drained();
       pairs++;
       if (probe_seq.size() != 2 ||
@@ -2219,6 +2261,9 @@ module int_issue_tb;
         split++;
         fail($sformatf("queue entries %0d and %0d woke together but issued in cycles %0d and %0d",
                        a, b, ops[probe_seq[0]].issue_cycle, ops[probe_seq[1]].issue_cycle));
+      end else if (ops[probe_seq[0]].issue_entry != a || ops[probe_seq[1]].issue_entry != b) begin
+        fail($sformatf("select pair case for entries %0d and %0d issued from entries %0d and %0d",
+                       a, b, ops[probe_seq[0]].issue_entry, ops[probe_seq[1]].issue_entry));
       end
     end
     $display("select pairs: %0d pairs of entries, %0d not issued together", pairs, split);
