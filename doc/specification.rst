@@ -809,14 +809,40 @@ issue oldest first, the credit count, the outputs held through a core reset,
 the counters against the port events and the architectural registers after
 each drain. The RTL assertions are active in all runs.
 
-The testbench is built for revision A. With ``REVISION_B`` defined, its head
-accept follows revision B, and every run is the same. In ``+test=head_accept``
+The testbench is built for revision A. With ``REVISION_B`` defined, the
+reference model's head accept rule is revision B's. ``make revision-b`` writes
+the define into the bench description of revision B's copy, which its sign-off
+configuration reads. Every run is the same in both revisions, except for the
+fill of two cases of ``+test=queue`` described below. In ``+test=head_accept``
 the testbench follows each group through H from the ports. A group enters H two
 cycles after ``rn_``, or in the cycle after the group ahead leaves, and the
 ``rf_`` pins must carry its sources in every cycle that it is there. The free
 count is formed from the port events as `Wakeup and freeing`_ states, and the
 group must leave in the first cycle in which the revision's rule lets it. Its
 lane results must be on ``res_`` four cycles later.
+
+The insert-meets-select and select-pair cases of ``+test=queue`` need a given
+number of held queue entries, and the accept rule limits how many a group can
+find. Waiting operations are sent in groups of three, and a group that finds
+only the groups ahead of it in the queue or in R is accepted at once when it
+starts at entry 13 or below in revision A, or at entry 11 or below in revision
+B. In revision B the select pairs that end at entry 12 therefore form their
+groups of three from the last operation instead of the first, so that the last
+group starts at entry 10.
+
+In the insert-meets-select case the consumer's group is at H while the
+producer's group is in R. A fill of k waiting entries followed by the producer
+alone reaches entry 12 in revision A but only entry 10 in revision B. Revision B
+reaches entries 11 and 12 with nine waiting entries, then for entry 12 one
+ready operation alone, then a group of a ready operation, a second operation
+that depends on it, and the producer, which depends on the second. The ready
+operations free their entries one cycle apart, so the consumer's group is
+accepted as the second operation is selected and is written into the queue as
+the producer is selected. Every entry of both cases is reached in both
+revisions. The run checks that each producer and each pair issue from the
+intended entries on ``iss_entry``, and it follows the groups through H as
+``+test=head_accept`` does, to check that the consumer's group leaves H two
+cycles before its producer is on ``iss_``.
 
 The sign-off bench does not reach inside the partition, so the assertion that
 the queue is empty whenever the head group holds the reorder head is also bound
@@ -848,8 +874,8 @@ checker rejects queue entries freed two cycles late.
        single-cycle operations through the queue that must issue back to
        back, chains through loads and multiplies at L and L+1, two multiplies
        and two single-cycle operations whose completions fall due in one
-       cycle, an insert meeting a select, and the issue order of 55 pairs of
-       ready entries
+       cycle, an insert meeting a select in entries 0 to 12, and the issue
+       order of 55 pairs of entries 2 to 12 that wake together
    * - ``+test=capacity``
      - the issue queue and the front queue full behind a slow load, the
        reorder payload at 128 operations and its drain at three per cycle,
