@@ -828,7 +828,9 @@ only the groups ahead of it in the queue or in R is accepted at once when it
 starts at entry 13 or below in revision A, or at entry 11 or below in revision
 B. In revision B the select pairs that end at entry 12 therefore form their
 groups of three from the last operation instead of the first, so that the last
-group starts at entry 10.
+group starts at entry 10. Note that revision B writes a group only when at most
+11 entries are held, so its operations reach entry 13 at most, and entries 14
+and 15 are never allocated in revision B.
 
 In the insert-meets-select case the consumer's group is at H while the
 producer's group is in R. A fill of k waiting entries followed by the producer
