@@ -18,7 +18,7 @@ place_inputs        = $(B)/5_1_global_place.odb flow/place.tcl flow/scan_stitch.
 cts_inputs          = $(B)/5_place.odb flow/cts.tcl flow/clock_structure.tcl flow/scan_restitch.tcl flow/corners.tcl $(sort $(wildcard constraints/*.sdc))
 global_route_inputs = $(B)/6_cts.odb flow/global_route.tcl flow/corners.tcl $(sort $(wildcard constraints/*.sdc))
 detail_route_inputs = $(B)/7_global_route.odb flow/detail_route.tcl flow/corners.tcl $(sort $(wildcard constraints/*.sdc))
-eco_inputs          = $(B)/8_detail_route.odb flow/eco.tcl flow/corners.tcl $(sort $(wildcard constraints/*.sdc))
+eco_inputs          = $(B)/8_detail_route.odb flow/eco.tcl flow/eco_route.tcl flow/corners.tcl $(sort $(wildcard constraints/*.sdc))
 finish_inputs       = $(B)/8_eco.odb flow/finish.tcl flow/gds.py flow/corners.tcl $(sort $(wildcard constraints/*.sdc))
 
 synth_settings        = design kit synthesis
