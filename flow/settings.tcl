@@ -145,6 +145,21 @@ set eco(route_retries) 3
 # One round; its detailed route needs about 27 GB.
 set eco(rounds) 1
 
+# revision B
+# The head register keeps each slot's rob_id in the low bits of its 92-bit
+# field. New cells take a run of free sites within site_window um of their
+# target, and cut into a longer run only when an exact fit lies more than
+# split_cost um further away.
+set revision_b(rob_id_bits) 7
+set revision_b(rob_id_lsb) 0
+set revision_b(slot_bits) 92
+set revision_b(inverter) INVx2_ASAP7_75t_L
+set revision_b(buffer) BUFx4_ASAP7_75t_L
+set revision_b(buffer_distance) 40
+set revision_b(target_passes) 3
+set revision_b(site_window) 5
+set revision_b(split_cost) 2
+
 # finish
 set finish(corners) {slow typical fast}
 set finish(fill_cells) {}
