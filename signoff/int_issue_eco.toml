@@ -15,9 +15,10 @@ gds = "build/int_issue_b/$layout.gds"
 
 # Revision B is an ECO on the routed database of revision A. The ECO adds the
 # accept term and may move standard cells next to it, so placement, logic and
-# netlist are not kept, and a moved macro is caught by make check-eco-cells
-# instead. The grid is not listed under layers, because its rails and straps
-# share M1, M2 and M5 to M7 with signal wires that the ECO reroutes.
+# netlist are not kept. The grid is not listed under layers, because its rails
+# and straps share M1, M2 and M5 to M7 with signal wires that the ECO reroutes.
+# make check-eco-cells compares the macros' placement and the supply nets'
+# wires of both final databases instead.
 [frozen]
 start = "build/int_issue/9_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
