@@ -102,7 +102,7 @@ if {![dict size $start_wires]} {
   lappend misses "the start holds no supply wire"
 }
 
-puts "eco_frozen: [dict size $start_macros] macros and [dict size $start_wires] supply shapes of [file tail $start] compared with [file tail $final]"
+puts "eco_frozen: [dict size $start_macros] macros and [dict size $start_wires] supply shapes of $start compared with $final"
 foreach miss $misses {
   puts "eco_frozen: FAIL $miss"
 }
