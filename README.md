@@ -32,9 +32,13 @@ whose misses are small and stand with their figures in `signoff/pending`
 ports, 17 test-enable pins of clock-gate clones at up to 340 ps against
 320 ps). The ECO stage's repair round now runs, and on run 10 it routed clean
 with 0 violations.
-Revision B exists as an RTL patch with its testbench cases and sign-off
-configuration, but not yet as an ECO on the routed database; release 1.0 has
-not been made. A clean-clone run of `.ci/run` at commit 605f213 passed all ten of
+Revision B is built as an ECO on run 10's final database (run 11): 35 logic
+cells added in free sites, no cell moved or resized, 122 nets routed again
+with 0 violations, and the routed netlist is proved equivalent to the
+resynthesized revision B RTL. Its accept path reads +130.3 ps at SS against
++204.8 ps in revision A. Its full sign-off run fails on revision A's slack and
+electrical misses and on the revision B bench runs (run 11 record); release
+1.0 has not been made. A clean-clone run of `.ci/run` at commit 605f213 passed all ten of
 its steps.
 
 ![core clock tree, run 10](runs/clock_tree.png)
@@ -56,7 +60,7 @@ its steps.
 | ECO stage after routing | one repair round (`eco(rounds)` 1): the causes of its earlier failures are found and fixed (run 09 record); on run 10 it changed 73 cells and routed 158 nets again with 0 violations in 17 minutes (27 GB) |
 | own checks (scan shift, four-state reset, SLVT share, port clocks) | scan shift, reset and SLVT pass on run 10; the port-clock check fails at SS: port register arrivals span 61.9 ps against its 53 ps window (largest offset from the mean 33.4 ps), and passes at TT and FF |
 | hand-off views | `make handoff` built LEF, Liberty at SS, TT and FF (one session each), SDC, GDS, netlist and SPEF of revision A from run 10 (not committed); revision B's views are open |
-| change order (revision B) | RTL patch (`eco/revision_b.patch`), `make revision-b`, sign-off configuration with the 300-cell goals and the cell-count check written; the ECO on the routed database, its sign-off and the hand-off views of both revisions are open |
+| change order (revision B) | RTL patch (`eco/revision_b.patch`) and `make revision-b-eco` on revision A's final database (run 11): 35 cells added, 0 moved, routed with 0 violations in 28 minutes (24.7 GB), equivalent to the revision B RTL, macros and supply wires equal to revision A's; sign-off fails on slack and electrical as revision A and on the revision B bench runs; its hand-off views are open |
 | issue rate of long operations | measured by the workload run (specification, *Depth*): multiply stream 1.80 per cycle in revision A and 1.50 in revision B, load stream 1.64 and 1.34 (1.64, 1.50, 1.34 and 1.20 at L+1); awaiting the performance architects' decision on revision B |
 | release 1.0 | not made |
 
@@ -145,6 +149,18 @@ stops the stage without a checkpoint and keeps its database as
 and `ECO_SETTINGS` (a file read after `flow/settings.tcl`) replace the stage's
 input, constraints and settings, `FINISH_SDC` replaces the constraints of the
 finish stage, and `BUILD_DIR` names the folder of both.
+
+Revision B is built from revision A's final database. `make revision-b-eco`
+runs `flow/eco_revision_b.tcl`, which finds the three-entry compare by its
+function, adds the accept term in free sites beside it and routes the changed
+nets by one incremental global and detailed route of the whole die, with the
+procedures that the ECO stage uses (`flow/eco_route.tcl`). The stage needs
+about 25 GB. Its checkpoint, `8_eco.odb`, and its list of added and moved
+cells, `8_eco.cells`, are written to `build/int_issue_b/`, where the finish
+stage then writes the views and the GDS. `make revision-b-accept` reports the
+accept path of both revisions at SS on their final extraction, and
+`make check-eco-cells` holds the cell list to 300 and compares the macros and
+the supply wires of both final databases.
 
 `make signoff` runs the flow to GDS, writes the macro's power view
 (`make views`) and runs the full sign-off. `make handoff` writes the LEF, the
