@@ -44,7 +44,13 @@ fill, and none moved::
     eco_cells: PASS
 
 The change adds no flip-flop, so the clock leaves and the eight scan chains
-are revision A's. The scan shift simulation was not run again on revision B.
+are revision A's. The scan shift simulation of revision B's final netlist
+(``make check-scan-shift CHECK_DATABASE=build/int_issue_b/9_final.odb``)
+passes::
+
+    chain 0:  882 flops 1 latches inverted 0 ok
+    chain 2:  881 flops 0 latches inverted 1 ok
+    PASS: 8 chains shift 2694 cycles
 
 Route
 =====
@@ -173,7 +179,8 @@ ECO netlist, which equiv and rtl prove against the RTL.
 Not done
 ========
 
-The scan shift simulation and the other own checks were not run on
-revision B, and revision B's hand-off views are not written. Sign-off was not
+The own checks other than the scan shift (four-state reset, SLVT share, port
+clocks) were not run on revision B, and revision B's hand-off views are not
+written. Sign-off was not
 run with ``--record``. The ``lock`` check read N/A, because the run was made
 in a checkout without the locked copies beside it.
