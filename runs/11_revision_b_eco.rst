@@ -130,6 +130,12 @@ wires against revision A                           shapes equal
 ``make check-eco-cells-bad``                       rejects 310 cells with a moved macro,
                                                    a macro moved by one site, and an M5
                                                    strap of VDD moved by 0.108 um
+``make check-slvt`` on the final database          PASS, 0.00% SLVT
+``make check-reset-xstate`` on the resynthesized   PASS, control outputs known in 402
+revision B netlist                                 samples
+``make check-port-clocks`` on the final database   FAIL at SS, window 61.9 ps against
+                                                   53 ps; 45.7 ps at TT and 36.7 ps at
+                                                   FF pass (as revision A in run 10)
 =================================================  ====================================
 
 Sign-off
@@ -179,8 +185,6 @@ ECO netlist, which equiv and rtl prove against the RTL.
 Not done
 ========
 
-The own checks other than the scan shift (four-state reset, SLVT share, port
-clocks) were not run on revision B, and revision B's hand-off views are not
-written. Sign-off was not
+Revision B's hand-off views are not written. Sign-off was not
 run with ``--record``. The ``lock`` check read N/A, because the run was made
 in a checkout without the locked copies beside it.
