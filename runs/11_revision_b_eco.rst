@@ -1,6 +1,6 @@
-==================================
+===================================
 Run 11: revision B by ECO on run 10
-==================================
+===================================
 
 Run 11 builds revision B as an engineering change on revision A's final
 database, run 10's ``9_final.odb`` (flow of commit 88dfcaf). The stage is
