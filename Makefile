@@ -35,7 +35,7 @@ finish_settings       = design kit placement clock_tree routing finish
 
 STAGES = synth scan floorplan pdn global_place place cts global_route detail_route eco finish
 
-.PHONY: all synth scan floorplan pdn global_place place cts global_route detail_route eco finish check-floorplan check-floorplan-bad flow-check image image-routed image-clock clock-report scan-enable-report early views signoff handoff clean FORCE
+.PHONY: all synth scan floorplan pdn global_place place cts global_route detail_route eco finish check-floorplan check-floorplan-bad flow-check image image-routed image-clock clock-report scan-enable-report early views signoff signoff-a handoff clean FORCE
 
 all: place
 
@@ -152,6 +152,9 @@ $(B)/9_final_clock.png: $(B)/9_final.odb flow/clock_image.tcl flow/clock_image.p
 early: $(B)/5_place.odb $(B)/views/fakeregfile_32x46.lib
 	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(NUM_THREADS) --early $(B)/5_place.odb --out build/signoff_early
 
+include checks/checks.mk
+include eco/eco.mk
+
 # sign-off
 # The macro's run-time view for power (see signoff/int_issue.toml).
 views: $(B)/views/fakeregfile_32x46.lib
@@ -160,11 +163,21 @@ $(B)/views/fakeregfile_32x46.lib: flow/macro_view.py $(PLATFORM_DIR)/lib/NLDM/fa
 	mkdir -p $(@D)
 	$(PYTHON) flow/macro_view.py $(PLATFORM_DIR)/lib/NLDM/fakeregfile_32x46.lib $@
 
-signoff: $(B)/9_final.gds $(B)/views/fakeregfile_32x46.lib
+# Both revisions are built, signed off and checked, each in full, before the
+# target fails on any miss.
+signoff: $(B)/9_final.gds $(REVISION_B)/9_final.gds $(REVISION_B)/1_synth.v $(B)/views/fakeregfile_32x46.lib
+	status=0; \
+	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(NUM_THREADS) --out build/signoff/$(DESIGN) || status=1; \
+	$(SIGNOFF) run signoff/$(DESIGN)_eco.toml -j $(NUM_THREADS) --out build/signoff/$(DESIGN)_eco || status=1; \
+	$(MAKE) checks || status=1; \
+	$(MAKE) checks CHECK_DATABASE=$(REVISION_B)/9_final.odb CHECK_NETLIST=$(REVISION_B)/1_synth.v \
+	  CHECK_DIR=$(REVISION_B)/checks || status=1; \
+	$(MAKE) check-eco-cells || status=1; \
+	exit $$status
+
+signoff-a: $(B)/9_final.gds $(B)/views/fakeregfile_32x46.lib
 	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(NUM_THREADS) --out build/signoff/$(DESIGN)
 
-include checks/checks.mk
-include eco/eco.mk
 
 # hand-off views
 # One openroad session for each view and corner. Revision B's views are written

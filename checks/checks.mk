@@ -1,5 +1,6 @@
 CHECK_DATABASE ?= $(B)/9_final.odb
 CHECK_NETLIST  ?= $(B)/1_synth.v
+CHECK_DIR      ?= $(B)/checks
 CHECK_CORNERS  ?= SS TT FF
 CHECK_TIMEOUT  ?= 3600
 
@@ -22,7 +23,7 @@ endef
 
 # scan shift
 check-scan-shift: $(CHECK_DATABASE)
-	OPENROAD="$(OPENROAD)" checks/scan_shift.sh $(CHECK_DATABASE) $(B)/checks/scan_shift
+	OPENROAD="$(OPENROAD)" checks/scan_shift.sh $(CHECK_DATABASE) $(CHECK_DIR)/scan_shift
 
 check-scan-shift-bad: $(CHECK_DATABASE)
 	mkdir -p $(B)/tests
@@ -36,7 +37,7 @@ check-scan-shift-bad: $(CHECK_DATABASE)
 
 # four-state reset
 check-reset-xstate: $(CHECK_NETLIST)
-	checks/reset_xstate.sh $(CHECK_NETLIST) $(B)/checks/reset_xstate
+	checks/reset_xstate.sh $(CHECK_NETLIST) $(CHECK_DIR)/reset_xstate
 
 check-reset-xstate-bad: $(CHECK_NETLIST)
 	mkdir -p $(B)/tests
@@ -49,9 +50,9 @@ check-reset-xstate-bad: $(CHECK_NETLIST)
 
 # slvt share
 check-slvt: $(CHECK_DATABASE)
-	mkdir -p $(B)/checks
+	mkdir -p $(CHECK_DIR)
 	CHECK_DATABASE=$(CHECK_DATABASE) timeout $(CHECK_TIMEOUT) $(OPENROAD) checks/slvt_share.tcl 2>&1 \
-	  | tee $(B)/checks/slvt_share.log
+	  | tee $(CHECK_DIR)/slvt_share.log
 
 check-slvt-bad: $(CHECK_DATABASE)
 	mkdir -p $(B)/tests
@@ -65,11 +66,11 @@ check-slvt-bad: $(CHECK_DATABASE)
 
 # clock arrival at port registers, one session for each corner
 check-port-clocks: $(CHECK_DATABASE)
-	mkdir -p $(B)/checks
+	mkdir -p $(CHECK_DIR)
 	status=0; \
 	for corner in $(CHECK_CORNERS); do \
 	  CHECK_DATABASE=$(CHECK_DATABASE) CHECK_CORNER=$$corner timeout $(CHECK_TIMEOUT) \
-	    $(OPENROAD) checks/port_clocks.tcl 2>&1 | tee $(B)/checks/port_clocks_$$corner.log || status=1; \
+	    $(OPENROAD) checks/port_clocks.tcl 2>&1 | tee $(CHECK_DIR)/port_clocks_$$corner.log || status=1; \
 	done; \
 	exit $$status
 
