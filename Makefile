@@ -35,7 +35,7 @@ finish_settings       = design kit placement clock_tree routing finish
 
 STAGES = synth scan floorplan pdn global_place place cts global_route detail_route eco finish
 
-.PHONY: all synth scan floorplan pdn global_place place cts global_route detail_route eco finish check-floorplan check-floorplan-bad flow-check image image-routed image-clock clock-report scan-enable-report early views signoff signoff-a handoff clean FORCE
+.PHONY: all synth scan floorplan pdn global_place place cts global_route detail_route eco finish check-floorplan check-floorplan-bad flow-check image image-routed image-clock clock-report hold-report scan-enable-report early views signoff signoff-a handoff clean FORCE
 
 all: place
 
@@ -142,6 +142,14 @@ scan-enable-report: $(B)/scan_enable_report.txt
 $(B)/scan_enable_report.txt: $(B)/7_global_route.odb flow/scan_enable_read.tcl flow/scan_enable_report.tcl
 	$(OPENROAD) flow/scan_enable_read.tcl 2>&1 | tee $(B)/scan_enable_report.log
 	sed -n '/^scan_en distribution/,$$p' $(B)/scan_enable_report.log > $@
+
+# hold and delay cells by cause
+hold-report: $(B)/hold_report.txt
+
+$(B)/hold_report.txt: $(B)/9_final.odb flow/hold_report.tcl
+	$(OPENROAD) flow/hold_report.tcl 2>&1 | tee $(B)/hold_report.log
+	sed -n '/^hold and delay cells by cause/,$$p' $(B)/hold_report.log > $@
+	test -s $@
 
 image-clock: $(B)/9_final_clock.png
 
