@@ -385,3 +385,48 @@ floorplan change itself and the checks that cover it.
      - the reorder distance of ``make check-floorplan`` (9.7 um in run 10,
        limit 20 um), and the accept path's setup slack at SS on global
        routes in the placement report (223.7 ps in run 10, at least 100 ps)
+   * - 29
+     - ``scan_en`` reaches 7,050 scan flip-flops and 1,013 clock-gate clones
+       through buffers that repair placed on estimates, in chains of BUFx24
+       with nets of up to 119 loads and 125 um. Sign-off read 17 clock-gate
+       ``SE`` pins over the 320 ps slew limit at SS in run 10 (340.4 ps), and
+       24 in run 11 (360 ps).
+     - medium
+     - The clock tree stage builds the distribution after the clock
+       structure: the port buffer, one trunk buffer per tap region, branches,
+       and leaves of at most 32 ``SE`` pins within 26 um, sized for 180 ps at
+       SS on estimates and kept from later repair.
+     - the stage's ``scan_en`` report, ``make scan-enable-report`` and the
+       slew of sign-off's electrical check
+   * - 30
+     - The clock structure named each of its 329 nets after the buffer that
+       drives it. The ECO stage's own SPEF then left those drivers partly
+       unannotated, and the stage read setup 22.4 ps and hold 11.4 ps better
+       than sign-off on run 10's database, so its repair round stopped short.
+     - high
+     - Each structure net takes the prefix ``net_`` where it is built, and
+       the finish stage stops on any net named like an instance.
+     - the correlation table of run 11's record; run 11's ECO stage read
+       +12.0 ps of setup and +3.0 ps of hold, sign-off +12.0 ps and +3.6 ps
+   * - 31
+     - The port budgets count from the register nearest the mean clock
+       arrival, chosen when the constraints are read. The flow read them
+       before the wires, so it chose another register than sign-off, and
+       input-port hold read 5.5 ps better than sign-off at FF.
+     - medium
+     - Every stage after the clock tree reads the constraints after the
+       parasitics and the parasitics again after the constraints; the clock
+       tree stage reads them on estimated wires after the structure and
+       after its balance.
+     - the correlation table of run 11's record (hold at FF within 1.5 ps
+       of sign-off with three corners loaded, equal with one)
+   * - 32
+     - Hold repair put its delay between an input pin and the port's buffer
+       (``hold12896`` ahead of ``input10043`` on ``rn_slot0[12]`` in run 10),
+       so the port's buffer no longer stood at its pin.
+     - low
+     - Signal port nets are kept from repair from the clock tree stage on,
+       and hold repair puts its delay between the port buffer and the
+       register.
+     - ``make hold-report`` (hold buffers by cause) and sign-off's hold at
+       FF on input ports (+3.6 ps in run 11)

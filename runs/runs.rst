@@ -20,6 +20,7 @@ Run    Commit   Stage reached    WNS (ps)  TNS (ps)   Hold      Overflow  DRC   
 08     2484a01  placement        0.0       0.0        +7.4      0         n/a    9,497      reorder control beside the ready check
 09     932a4b0  ECO route test   n/a       n/a        -10.0     n/a       0      n/a        ECO repair round (quarter, then whole die)
 10     88dfcaf  sign-off         -0.3      -0.3       -3.8      0         0      8,874      reorder banks east and the designed clock tree
+11     77b0227  sign-off         0.0       0.0        +3.6      0         0      8,881      flow timing matched to sign-off
 12     2ccdc13  sign-off         -0.3      -0.3       -3.6      0         0      8,880      revision B by ECO on run 10
 =====  =======  ===============  ========  =========  ========  ========  =====  =========  =====================================
 
@@ -34,5 +35,5 @@ not taken into the flow. Run 09 routes the ECO stage's repair round on the east
 quarter of run 07's routed database at 4 threads. Its hold figure is the worst
 hold slack at FF before the round, and its DRC count is the router's on that
 quarter. Run 10 is read like run 07, by the full sign-off run; its area is sign-off's
-cell area, without taps and fill. Run 12 is revision B, built by the ECO stage on run 10's
+cell area, without taps and fill. Run 11 is read like run 10. Run 12 is revision B, built by the ECO stage on run 10's
 final database and read like run 10 with revision B's sign-off configuration.
