@@ -127,5 +127,7 @@ The own port-clock check still fails at SS: the port registers span 61.8 ps
 (265.9 ps at ``lane_slot[1].u_lane.x2_result[3]`` to 327.7 ps at
 ``lane_slot[1].u_lane.x1_operand[77]``) against its 53 ps window, and passes
 at TT (45.9 ps). Judging the 104 leaves that clock port registers by those
-registers alone moved the span by 0.1 ps, because both extremes hang on
-branches and clock-gate clones, which the leaf balance does not size.
+registers alone moved the span by 0.1 ps. Both extremes hang on leaf buffers
+of the smallest size, BUFx2: ``clk_leaf_59`` clocks one register and is
+early with no smaller size to step to, and ``clk_leaf_243`` clocks ten and
+is late on extracted wires, where the balance on placement estimates left it.
