@@ -18,7 +18,7 @@ set scan_port [$block findBTerm $scan(enable)]
 if {$scan_port eq "NULL" || [$scan_port getNet] eq "NULL"} {
   error "no port $scan(enable) with a net"
 }
-set scan_enable [$scan_port getNet]
+set enable_net [$scan_port getNet]
 
 # swap every flop for its scan twin
 # The instance keeps its name and its D, CLK and QN nets. SI is tied to the flop's own output
@@ -51,7 +51,7 @@ foreach inst [$block getInsts] {
   foreach {pin net} $nets {
     [$scan_flop findITerm $pin] connect $net
   }
-  [$scan_flop findITerm SE] connect $scan_enable
+  [$scan_flop findITerm SE] connect $enable_net
   [$scan_flop findITerm SI] connect [dict get $nets QN]
   dict incr swapped [$twin getName]
 }
