@@ -22,6 +22,7 @@ Run    Commit   Stage reached    WNS (ps)  TNS (ps)   Hold      Overflow  DRC   
 10     88dfcaf  sign-off         -0.3      -0.3       -3.8      0         0      8,874      reorder banks east and the designed clock tree
 11     77b0227  sign-off         0.0       0.0        +3.6      0         0      8,881      flow timing matched to sign-off
 12     2ccdc13  sign-off         -0.3      -0.3       -3.6      0         0      8,880      revision B by ECO on run 10
+13     7f852f4  sign-off         0.0       0.0        +3.3      0         0      8,855      designed scan_en distribution
 =====  =======  ===============  ========  =========  ========  ========  =====  =========  =====================================
 
 WNS and TNS of runs 03 to 05 are read on global-route parasitics at the end of
@@ -36,4 +37,6 @@ quarter of run 07's routed database at 4 threads. Its hold figure is the worst
 hold slack at FF before the round, and its DRC count is the router's on that
 quarter. Run 10 is read like run 07, by the full sign-off run; its area is sign-off's
 cell area, without taps and fill. Run 11 is read like run 10. Run 12 is revision B, built by the ECO stage on run 10's
-final database and read like run 10 with revision B's sign-off configuration.
+final database and read like run 10 with revision B's sign-off configuration. Runs 13 and 14 are read like
+runs 10 and 12; run 13 starts at the clock tree stage on run 10's placement, and
+run 14 is revision B on run 13's final database.

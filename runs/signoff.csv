@@ -7,17 +7,17 @@ int_issue,bench_load_stream_issue_per_cycle,1.635
 int_issue,bench_multiply_stream_issue_per_cycle,1.8
 int_issue,bench_retire_ops_per_cycle,3
 int_issue,bench_south_completion_backlog_max,4
-int_issue,cell_area_um2,8874.39
+int_issue,cell_area_um2,8855.08
 int_issue,core_area_um2,19010.9
 int_issue,die_area_um2,20068.1
 int_issue,die_aspect,4.5
 int_issue,excepted_endpoints,1166
 int_issue,exceptions,14
-int_issue,hold_slack_ns,-0.003767
+int_issue,hold_slack_ns,0.003324
 int_issue,max_delays_ns,1.06667
 int_issue,period_ns,1.06667
-int_issue,power_mw,35.6806
-int_issue,setup_slack_ns,-0.000262
+int_issue,power_mw,35.6852
+int_issue,setup_slack_ns,0.010619
 int_issue,synth_cells,65273
 int_issue,timed_endpoints,32528
-int_issue,wire_length_um,588666
+int_issue,wire_length_um,586056

@@ -1,11 +1,14 @@
-==============================
-Designed scan_en distribution
-==============================
+==========================================
+Run 13: the designed scan_en distribution
+==========================================
 
-This section records the clock tree and global route stages of the flow at
-96f6632, run at 4 threads on run 10's placed database, against the same two
-stages of run 10. The stages after global routing were not run, so no figure
-here is read on extracted wires.
+Run 13 is the flow of commit 7f852f4 from the clock tree stage on run 10's
+placement, at 8 threads and at 12 for detailed routing, followed by the full
+sign-off run. It adds the designed ``scan_en`` distribution to the flow of
+run 11. The distribution was first tried in the clock tree and global route
+stages alone, at 4 threads, on the flow of 96f6632; the sections up to
+*Run 13* record that trial against run 10, and their figures are read on
+global-route estimates.
 
 Cause
 =====
@@ -118,12 +121,71 @@ read on a later rebuild of the same flow on the same placement (147 buffers,
 then. Both modes hold ``scan_en`` by case analysis, so that time is not a
 timed path, but the new tree settles in well under the 10 ns shift clock.
 
-Not run
-=======
+In the trial, detailed routing, the ECO round, the finish stage and sign-off
+were not run, so the 320 ps limit was first checked on extracted wires in run
+13. ``make scan-enable-report`` is a report, not a check, and was not run on
+a bad input.
 
-Detailed routing, the ECO round, the finish stage and sign-off were not run,
-so the 320 ps limit has not been checked on extracted wires. With run 10's
-ratio between sign-off and global-route estimates on this net (340.4 against
-241.5 ps, mostly wire), the new tree would read about 220 ps at SS. Its slew is
-now set more by the cells than by the wires, so the ratio is expected to be
-smaller. ``make scan-enable-report`` was not run on a bad input.
+Run 13
+======
+
+The clock tree stage of run 13 removed the 125 repair buffers of the
+placement stage and built 8 trunk, 47 branch and 283 leaf buffers for the
+``scan_en`` loads; the same report on run 13's global-route database reads
+156.5 ps at SS, 113.5 ps at TT and 96.8 ps at FF at the worst ``SE`` pin, and
+151.4 ps at SS at the worst clock-gate ``SE`` pin. The ECO round then read::
+
+    figures before any round
+      worst setup slack at the slow corner      -6.6 ps
+      worst hold slack at the fast corner       -2.3 ps
+    round 1
+      cells added or changed                34
+      nets routed again                     71 of 72463
+      detailed route violations             0
+    figures after round 1
+      worst setup slack at the slow corner      10.6 ps
+      worst hold slack at the fast corner        3.3 ps
+
+The first full sign-off run read SIGNOFF FAIL only because the pending rows
+of slack and electrical had nothing left under them. With the rows removed,
+the sign-off run in both modes, recorded with ``--record``, read::
+
+    SIGNOFF PASS int_issue: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Every electrical item passes: no pin is over the 320 ps slew limit at any
+corner.
+
+=================================  =======================  =======================
+Figure (sign-off)                  Run 11                   Run 13
+=================================  =======================  =======================
+verdict                            FAIL (stale pending)     PASS
+SE pins over 320 ps at SS          24 (359.9 ps)            0
+setup SS / TT / FF (ps)            +12.0 / +267.8 / +317.0  +10.6 / +262.6 / +310.7
+hold FF / TT / SS (ps)             +3.6 / +6.9 / +16.2      +3.3 / +7.8 / +11.7
+clock latency SS, skew (ps)        292.0, 72.0              297.5, 72.3
+port registers from the mean (ps)  35.8                     35.1
+clock slew at TT (ps)              59.1                     58.3
+placed cells, cell area (um2)      71,164, 8,881            71,345, 8,855
+power at TT (mW), IR drop          35.7, 1.11%              35.7, 1.11%
+=================================  =======================  =======================
+
+The five worst setup paths at SS, all in ``func``, are bypass paths of the
+lanes from a select register to a result copy: lane 1 ``x1_select_x1[6]`` to
+``for_lane[0].x1_copy[58]`` (+10.6 ps), lane 2 ``x1_select_x1[12]`` to
+``for_lane[0].x1_copy[53]`` (+10.8 ps), lane 0 ``x2_select_x2[11]`` to
+``for_lane[2].x2_copy[38]`` (+12.4 ps), lane 0 ``x1_select_x1[12]`` to
+``for_lane[2].x1_copy[39]`` (+13.1 ps) and lane 0 ``x2_select_x2[11]`` to
+``x2_result[60]`` (+13.1 ps). The worst has 20 cell stages (934 ps from the
+clock pin to D) and is launched from an ungated leaf at 350 ps and captured
+at a clock-gate clone of another branch at 264 ps, so 86 ps of clock skew
+works against it. Such a path is limited by the select fanout and the
+operand mux of the bypass, and by the skew between gated and ungated leaves
+of different branches, which the balance does not judge path by path.
+
+The own checks on run 13's final database: the scan shift simulation passes
+on all eight chains (2,694 cycles), the four-state reset simulation and the
+SLVT share (0%) pass, and the port-clock check fails at SS (63.0 ps against
+its 53 ps window; 46.6 ps at TT and 37.4 ps at FF pass). Hold and delay cells
+by cause (``make hold-report``): 924 hold buffers behind input ports, none
+on scan links and 383 between registers, and 892 delay cells on scan links
+between leaves.

@@ -19,27 +19,31 @@ ports in [the interface document](doc/interface.rst), the plan review in
 
 ## Status
 
-Revision A is routed, streamed and run through the full sign-off in modes
-`func` and `shift` as run 10 (flow of commit 88dfcaf, sign-off figures
-recorded at 91b7622). Its RTL is frozen at commit 29a1fe8. The reorder banks stand east of
-the front queue with the reorder control held beside the head register, every
-signal port has a buffer at its pin, and the core clock is the designed
-structure of the specification (trunk, eight taps, branches, leaves, and the
-clock gates cloned into the leaves, picture below). Sign-off reads SIGNOFF OPEN
-and nothing is signed off: every check passes except slack and electrical,
-whose misses are small and stand with their figures in `signoff/pending`
-(setup -0.3 ps at SS on one lane path, hold -3.8 ps at FF on nine input
-ports, 17 test-enable pins of clock-gate clones at up to 340 ps against
-320 ps). The ECO stage's repair round now runs, and on run 10 it routed clean
-with 0 violations.
-Revision B is built as an ECO on run 10's final database (run 12): 35 logic
-cells added in free sites, no cell moved or resized, 122 nets routed again
-with 0 violations, and the routed netlist is proved equivalent to the
-resynthesized revision B RTL. Its accept path reads +130.3 ps at SS against
-+204.8 ps in revision A. Its full sign-off run fails on revision A's slack and
-electrical misses and on the revision B bench runs (run 12 record); release
-1.0 has not been made. A clean-clone run of `.ci/run` at commit 605f213 passed all ten of
-its steps.
+Revision A is signed off: the full sign-off run in modes `func` and `shift`
+reads SIGNOFF PASS on run 13 (flow of commit 7f852f4 from the clock tree stage
+on run 10's placement; sign-off recorded with `--record` at the commit that
+adds run 13's record). Its RTL is frozen at commit 29a1fe8. The reorder banks
+stand east of the front queue with the reorder control held beside the head
+register, every signal port has a buffer at its pin, the core clock is the
+designed structure of the specification (trunk, eight taps, branches, leaves,
+and the clock gates cloned into the leaves, picture below), and `scan_en` is a
+designed distribution of its own. The ECO stage now reads setup as sign-off
+does and hold within 1 ps, so its repair round closes what it finds (run 11
+record). One of the project's own checks still fails: the port-clock window
+reads 63.0 ps at SS against its 53 ps (46.6 at TT and 37.4 at FF pass);
+sign-off's own port-register bound passes (35.1 ps from the mean, limit 53).
+
+Revision B is built as an ECO on revision A's final database (run 14, on run
+13): 35 logic cells added in free sites, no cell moved or resized, 74 nets
+routed again with 0 violations, the routed netlist proved equivalent to the
+resynthesized revision B RTL, and its accept path reads +146.6 ps at SS
+against +215.2 ps in revision A. Its full sign-off run is recorded in the run 14 record.
+
+These results come from a build that restarted at the clock tree stage. A
+full `make signoff` from a clean checkout, with the build folder empty, was
+started at commit 4573ade (same flow as run 13); it had not finished when this
+README was written, so its figures are not given here, and release 1.0 has
+not been made.
 
 ![core clock tree, run 10](runs/clock_tree.png)
 
