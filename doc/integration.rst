@@ -131,10 +131,14 @@ are free after those claimed by the group in R. Revision B requires five,
 unless the head group holds the oldest unretired operation (see *int_issue
 specification*, *Head accept*). Revision B is made from the routed database of
 revision A by an ECO that changes only the accept term beside the front
-queue's read-enable logic and keeps the rest of the layout. The cells that the
-ECO adds, moves and resizes, and the setup slack of the accept path at SS on
-extracted parasitics in both revisions, are given in the run record of the
-revision B ECO (see *Runs*).
+queue's read-enable logic and keeps the rest of the layout. In run 14 (on run
+13's database) the ECO added 35 logic cells in free sites, moved and resized
+none, added no flip-flop and routed 74 nets again. The accept path, from the
+free count to the front queue's read address, reads +215.2 ps of setup at SS
+on extracted parasitics in revision A and +146.6 ps in revision B, where it
+passes the five-entry compare; the path through the oldest-operation compare
+reads +153.2 ps. The run record of the revision B ECO gives the paths' stages
+(see *Runs*).
 
 Everything that the top sees is the same in both revisions: the outline, the
 ports, the pins with their directions, layers and positions, the power grid

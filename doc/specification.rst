@@ -1079,6 +1079,15 @@ branches, then leaves) towards the median register arrival at SS. No buffer is
 sized below the size that keeps its load within the slew limit. Clock gates keep
 their size and are balanced through their branches.
 
+Leaves that clock port registers are sized by those registers alone, since the
+port budgets count from the mean arrival.
+
+``scan_en`` has a distribution of its own, built after the clock structure: the
+port buffer at its pin, one BUFx16f trunk buffer per tap region, BUFx8 branches
+for up to 8 leaves within 40 um, and BUFx4 leaves for up to 32 test-enable pins
+within 26 um, each placed at the centre of its loads. Later repairs leave these
+nets alone.
+
 ``cfg_clk`` enters on the west edge and drives a few dozen registers at the west
 end through a tree built by the tree builder. The insertion delay and skew of
 both clocks are given in the run records.

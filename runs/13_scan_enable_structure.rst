@@ -133,7 +133,21 @@ The clock tree stage of run 13 removed the 125 repair buffers of the
 placement stage and built 8 trunk, 47 branch and 283 leaf buffers for the
 ``scan_en`` loads; the same report on run 13's global-route database reads
 156.5 ps at SS, 113.5 ps at TT and 96.8 ps at FF at the worst ``SE`` pin, and
-151.4 ps at SS at the worst clock-gate ``SE`` pin. The ECO round then read::
+151.4 ps at SS at the worst clock-gate ``SE`` pin::
+
+      corner   pins           worst_ps  pin
+      slow     scan_en           156.5  u_scoreboard.ready[74]$_SDFF_PP1_/SE
+      slow     gate_SE           151.4  clk_gate_clone_428/SE
+      slow     gate_ENA          229.3  lane_slot[0].u_lane.x2_operand_gate.gate/ENA
+      typical  scan_en           113.5  u_scoreboard.ready[89]$_SDFF_PP1_/SE
+      typical  gate_SE           105.1  clk_gate_clone_423/SE
+      typical  gate_ENA          152.1  lane_slot[0].u_lane.x2_operand_gate.gate/ENA
+      fast     scan_en            96.8  u_scoreboard.ready[89]$_SDFF_PP1_/SE
+      fast     gate_SE            85.9  clk_gate_clone_423/SE
+      fast     gate_ENA          116.8  clk_gate_clone_10/ENA
+
+The clock-gate enables (``ENA``) are functional nets, buffered by repair, and
+stay under the limit. The ECO round then read::
 
     figures before any round
       worst setup slack at the slow corner      -6.6 ps

@@ -9,7 +9,7 @@ the execution cluster to the south, and retires three operations per cycle from
 a 128-entry reorder payload. The front queue and the reorder payload are held in
 ten `fakeregfile_32x46` macros along the north edge.
 
-![routed layout, run 10](runs/routed.png)
+![routed layout, run 13](runs/routed.png)
 
 The design is described in [the specification](doc/specification.rst), its
 ports in [the interface document](doc/interface.rst), the plan review in
@@ -45,55 +45,56 @@ started at commit 4573ade (same flow as run 13); it had not finished when this
 README was written, so its figures are not given here, and release 1.0 has
 not been made.
 
-![core clock tree, run 10](runs/clock_tree.png)
+![core clock tree, run 13](runs/clock_tree.png)
 
 | Item | State |
 |---|---|
-| specification, interface, review table, integration notes | written (`doc/`), with the cases of the floorplan and clock review (24 to 28) |
+| specification, interface, review table, integration notes | written (`doc/`), with the review cases of the floorplan, clock, timing correlation and `scan_en` (24 to 32) and the two revisions |
 | RTL, every unit at full size, `QUEUE_DEPTH` 16 | frozen at 29a1fe8; passes the testbench |
-| reference model and testbench, twelve runs | pass; 100% of lines and branches (run 10 sign-off) |
-| mutants | 96.7% caught, 95% of control mutants (run 10 sign-off); the survivors change no output (review table) |
-| constraints, modes `func` and `shift` | written; `--early` passes; sdc, constrained and exceptions pass on the routed design (run 10) |
+| reference model and testbench, twelve runs | pass on both revisions; 100% of lines and branches (run 13 sign-off) |
+| mutants | 96.7% caught, 95% of control mutants (run 13 sign-off); the survivors change no output (review table) |
+| constraints, modes `func` and `shift` | written; `--early` passes; sdc, constrained and exceptions pass on the routed design (run 13) |
 | flow through placement, scan and clock gates in | runs in CI |
-| accept path slack of at least 100 ps | met: 223.7 ps on global-route parasitics at placement (run 10) |
+| accept path slack of at least 100 ps | met: +215.2 ps in revision A and +146.6 ps in revision B at SS on extracted wires (run 14 record) |
 | reorder control beside the ready check | met: reorder banks east of the front queue, control held during global placement at a point derived from the macros, 9.7 um from the head register (floorplan check, limit 20 um) |
-| clock tree | the designed structure, built by `flow/clock_structure.tcl` and sized by `flow/cts.tcl`: 1,013 clock gates at leaf depth, latency 297.4 ps at SS, skew 69.9 ps, port registers 34.4 ps from the mean, clock slew 58.2 ps at TT (sign-off); gated registers 1 to 10 ps before the ungated ones of their tap at TT on the mean, clock-gate clock pins 50.6 ps at TT (`make clock-report`) |
-| scan | 8 chains of 881 to 882 flip-flops, cut again by clock leaf after the tree (1,185 links between leaves, 892 delay cells); shift simulation of the final netlist passes (run 10) |
-| routing | global route without overflow; detailed route with 0 violations in six passes, 32 minutes at 12 threads (run 10) |
-| sign-off, both modes | run in full (run 10): SIGNOFF OPEN, open items slack and electrical as above; DRC, LVS, routing, IR drop, power, clocks, equivalence, gate simulation, bench (twelve runs), coverage, mutants and every other check pass |
-| ECO stage after routing | one repair round (`eco(rounds)` 1): the causes of its earlier failures are found and fixed (run 09 record); on run 10 it changed 73 cells and routed 158 nets again with 0 violations in 17 minutes (27 GB) |
-| own checks (scan shift, four-state reset, SLVT share, port clocks) | scan shift, reset and SLVT pass on run 10; the port-clock check fails at SS: port register arrivals span 61.9 ps against its 53 ps window (largest offset from the mean 33.4 ps), and passes at TT and FF |
-| hand-off views | `make handoff` builds both revisions, each into its own folder; from run 10 it built LEF, Liberty at SS, TT and FF (one session each), SDC, GDS, netlist and SPEF of revision A (not committed), byte for byte the same as the earlier single-revision rule; `make manifest-a` listed them (not committed, because it names the current commit, not 88dfcaf), and `make compare-views-bad` and `make manifest-bad` passed on them; revision B's views, the comparison of the two revisions and the committed manifests are open |
-| change order (revision B) | RTL patch (`eco/revision_b.patch`) and `make revision-b-eco` on revision A's final database (run 12, on run 10): 35 cells added, 0 moved, routed with 0 violations in 28 minutes (24.7 GB), equivalent to the revision B RTL, macros and supply wires equal to revision A's; sign-off fails on slack and electrical as revision A and on the revision B bench runs; its hand-off views are open |
+| clock tree | the designed structure, built by `flow/clock_structure.tcl` and sized by `flow/cts.tcl`: 1,013 clock gates at leaf depth, latency 297.5 ps at SS, skew 72.3 ps, port registers 35.1 ps from the mean, clock slew 58.3 ps at TT (run 13 sign-off) |
+| `scan_en` | a designed distribution (`flow/scan_enable_structure.tcl`): 8 trunk, 47 branch and 283 leaf buffers, 156.5 ps at SS on global routes; no pin over 320 ps in sign-off (run 13) |
+| scan | 8 chains of 881 to 882 flip-flops, cut again by clock leaf after the tree (892 delay cells on links between leaves); shift simulation of the final netlist passes (run 13) |
+| routing | global route without overflow; detailed route and the ECO round with 0 violations (run 13) |
+| sign-off of revision A, both modes | SIGNOFF PASS (run 13, recorded in `runs/signoff.csv`) |
+| ECO stage after routing | one repair round on the stage's own extraction, which now reads setup as sign-off does and hold within 1 ps (run 11 record); on run 13 it changed 34 cells and routed 71 nets again with 0 violations |
+| own checks (scan shift, four-state reset, SLVT share, port clocks) | scan shift, reset and SLVT pass on run 13; the port-clock check fails at SS: port register arrivals span 63.0 ps against its 53 ps window, and pass at TT (46.6 ps) and FF (37.4 ps) |
+| hand-off views | `make handoff` builds both revisions' views into their own folders, `make manifest` lists them and `make compare-views` compares their pins and arcs; the manifests of the release run are not yet written |
+| change order (revision B) | `make revision-b-eco` on run 13's final database (run 14): 35 logic cells added, none moved, 74 nets routed again with 0 violations, equivalent to the revision B RTL, macros and supply wires equal to revision A's; its sign-off: see the run 14 record |
 | issue rate of long operations | measured by the workload run (specification, *Depth*): multiply stream 1.80 per cycle in revision A and 1.50 in revision B, load stream 1.64 and 1.34 (1.64, 1.50, 1.34 and 1.20 at L+1); awaiting the performance architects' decision on revision B |
 | release 1.0 | not made |
 
 ## Targets and results
 
 Figures come from the runs named; run records are in `runs/`. Sign-off
-figures are those of the full run on run 10 after its repair round
-(`runs/signoff.csv`).
+figures of revision A are those of the recorded full run on run 13
+(`runs/signoff.csv`, commit c39b882).
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| core clock | 937.5 MHz (1,066.667 ps) | setup missed at SS by 0.3 ps on 1 endpoint (a lane 0 bypass path); +263.5 ps at TT, +311.5 ps at FF | run 10, 88dfcaf |
-| hold | no violation | -3.8 ps at FF (9 input ports), -1.3 ps at TT (2), +3.6 ps at SS; no scan link misses | run 10, 88dfcaf |
-| cells | about 50,000 (limit 150,000 synthesized) | 65,273 synthesized (60,091 logic cells); 71,076 placed after the clock tree, repair and routing, without taps and fill | run 10, 88dfcaf |
-| lane operations per cycle | at least 3 | 3.000 | run 10 sign-off, RTL 29a1fe8 |
-| retired operations per cycle | at least 3 | 3.000 | run 10 sign-off, RTL 29a1fe8 |
-| issues per cycle | at least 2 | 2.000 | run 10 sign-off, RTL 29a1fe8 |
-| empty-queue latency | at most 11 cycles | 6 | run 10 sign-off, RTL 29a1fe8 |
-| outline | 4.5:1, 48% utilization | 300.510 x 66.780 um (20,068 um2), 48.0% at the floorplan, 52.4% routed | run 10, 88dfcaf |
-| SLVT share | at most 25% | 0% | run 10, 88dfcaf |
-| port-register clock window | 53 ps from the mean | 34.4 ps (sign-off); own check: span 61.9 ps at SS, over its 53 ps window (45.7 at TT, 36.7 at FF) | run 10, 88dfcaf |
-| clock slew at TT | at most 60 ps | 58.2 ps at the worst register clock pin (sign-off); clock-gate clock pins 50.6 ps | run 10, 88dfcaf |
-| signal slew | at most 320 ps | 17 test-enable pins over at SS, worst 340.4 ps | run 10, 88dfcaf |
-| port buffers | every signal port | every port but the two unread `cfg_addr` bits | run 10, 88dfcaf |
-| scan | eight chains within 10% | 8 chains of 881 to 882 flip-flops, 1 lockup latch, shifted in simulation of the final netlist | run 10, 88dfcaf |
-| routing layers | M1 to M7 | signals M2 to M7; grid M1, M2 rails and M5, M6, M7 straps fed at M7 pins | run 10 |
-| power on the workload | reported | 35.7 mW at TT, of which 20.0 mW in the ten macros and 4.7 mW in the clock | run 10, 88dfcaf |
-| static IR drop | at most 2% | 1.30% (9.1 mV) | run 10, 88dfcaf |
-| DRC, LVS | clean | clean by sign-off (LVS traces metal to the cells' pins, the kit has no deck) | run 10, 88dfcaf |
+| core clock | 937.5 MHz (1,066.667 ps) | met: +10.6 ps at SS, +262.6 ps at TT, +310.7 ps at FF | run 13, 7f852f4 |
+| hold | no violation | met: +3.3 ps at FF, +7.8 ps at TT, +11.7 ps at SS | run 13, 7f852f4 |
+| cells | about 50,000 (limit 150,000 synthesized) | 65,273 synthesized (60,091 logic cells); 71,345 placed after the clock tree, repair and routing, without taps and fill | run 13, 7f852f4 |
+| lane operations per cycle | at least 3 | 3.000 | run 13 sign-off, RTL 29a1fe8 |
+| retired operations per cycle | at least 3 | 3.000 | run 13 sign-off, RTL 29a1fe8 |
+| issues per cycle | at least 2 | 2.000 | run 13 sign-off, RTL 29a1fe8 |
+| empty-queue latency | at most 11 cycles | 6 | run 13 sign-off, RTL 29a1fe8 |
+| outline | 4.5:1, 48% utilization | 300.510 x 66.780 um (20,068 um2), 48.0% at the floorplan, 52.3% routed | run 13, 7f852f4 |
+| SLVT share | at most 25% | 0% | run 13, 7f852f4 |
+| port-register clock window | 53 ps from the mean | 35.1 ps (sign-off); own check: span 63.0 ps at SS, over its 53 ps window (46.6 at TT, 37.4 at FF) | run 13, 7f852f4 |
+| clock slew at TT | at most 60 ps | 58.3 ps at the worst register clock pin (sign-off) | run 13, 7f852f4 |
+| signal slew | at most 320 ps | met at every corner (sign-off); `scan_en` 156.5 ps at SS on global routes | run 13, 7f852f4 |
+| port buffers | every signal port | every port but the two unread `cfg_addr` bits | run 13, 7f852f4 |
+| scan | eight chains within 10% | 8 chains of 881 to 882 flip-flops, 1 lockup latch, shifted in simulation of the final netlist | run 13, 7f852f4 |
+| routing layers | M1 to M7 | signals M2 to M7; grid M1, M2 rails and M5, M6, M7 straps fed at M7 pins | run 13 |
+| power on the workload | reported | 35.7 mW at TT, of which 20.0 mW in the ten macros and 4.7 mW in the clock | run 13, 7f852f4 |
+| static IR drop | at most 2% | 1.11% (7.8 mV) | run 13, 7f852f4 |
+| DRC, LVS | clean | clean by sign-off (LVS traces metal to the cells' pins, the kit has no deck) | run 13, 7f852f4 |
 
 ## Test command
 
