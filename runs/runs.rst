@@ -23,6 +23,7 @@ Run    Commit   Stage reached    WNS (ps)  TNS (ps)   Hold      Overflow  DRC   
 11     77b0227  sign-off         0.0       0.0        +3.6      0         0      8,881      flow timing matched to sign-off
 12     2ccdc13  sign-off         -0.3      -0.3       -3.6      0         0      8,880      revision B by ECO on run 10
 13     7f852f4  sign-off         0.0       0.0        +3.3      0         0      8,855      designed scan_en distribution
+14     7f852f4  sign-off         0.0       0.0        +3.3      0         0      8,861      revision B by ECO on run 13
 =====  =======  ===============  ========  =========  ========  ========  =====  =========  =====================================
 
 WNS and TNS of runs 03 to 05 are read on global-route parasitics at the end of

@@ -37,7 +37,9 @@ Revision B is built as an ECO on revision A's final database (run 14, on run
 13): 35 logic cells added in free sites, no cell moved or resized, 74 nets
 routed again with 0 violations, the routed netlist proved equivalent to the
 resynthesized revision B RTL, and its accept path reads +146.6 ps at SS
-against +215.2 ps in revision A. Its full sign-off run is recorded in the run 14 record.
+against +215.2 ps in revision A. Its full sign-off run in both modes reads
+SIGNOFF PASS (recorded with `--record`), with setup +10.6 ps at SS and hold
++3.3 ps at FF.
 
 These results come from a build that restarted at the clock tree stage. A
 full `make signoff` from a clean checkout, with the build folder empty, was
@@ -64,8 +66,8 @@ not been made.
 | sign-off of revision A, both modes | SIGNOFF PASS (run 13, recorded in `runs/signoff.csv`) |
 | ECO stage after routing | one repair round on the stage's own extraction, which now reads setup as sign-off does and hold within 1 ps (run 11 record); on run 13 it changed 34 cells and routed 71 nets again with 0 violations |
 | own checks (scan shift, four-state reset, SLVT share, port clocks) | scan shift, reset and SLVT pass on run 13; the port-clock check fails at SS: port register arrivals span 63.0 ps against its 53 ps window, and pass at TT (46.6 ps) and FF (37.4 ps) |
-| hand-off views | `make handoff` builds both revisions' views into their own folders, `make manifest` lists them and `make compare-views` compares their pins and arcs; the manifests of the release run are not yet written |
-| change order (revision B) | `make revision-b-eco` on run 13's final database (run 14): 35 logic cells added, none moved, 74 nets routed again with 0 violations, equivalent to the revision B RTL, macros and supply wires equal to revision A's; its sign-off: see the run 14 record |
+| hand-off views | `make handoff` built both revisions' views from runs 13 and 14 into their own folders (not committed); their manifests are `runs/handoff_revision_a.csv` and `runs/handoff_revision_b.csv`, and `make compare-views` reads SAME (1,374 pins and 2,094 arcs at each corner, LEF pins equal); the manifests of the release run are still to come |
+| change order (revision B) | `make revision-b-eco` on run 13's final database (run 14): 35 logic cells added, none moved, 74 nets routed again with 0 violations, equivalent to the revision B RTL, macros and supply wires equal to revision A's; SIGNOFF PASS in both modes (recorded); own checks as revision A |
 | issue rate of long operations | measured by the workload run (specification, *Depth*): multiply stream 1.80 per cycle in revision A and 1.50 in revision B, load stream 1.64 and 1.34 (1.64, 1.50, 1.34 and 1.20 at L+1); awaiting the performance architects' decision on revision B |
 | release 1.0 | not made |
 
