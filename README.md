@@ -21,8 +21,7 @@ ports in [the interface document](doc/interface.rst), the plan review in
 
 Revision A is signed off: the full sign-off run in modes `func` and `shift`
 reads SIGNOFF PASS on run 13 (flow of commit 7f852f4 from the clock tree stage
-on run 10's placement; sign-off recorded with `--record` at the commit that
-adds run 13's record). Its RTL is frozen at commit 29a1fe8. The reorder banks
+on run 10's placement; sign-off recorded with `--record` at c39b882). Its RTL is frozen at commit 29a1fe8. The reorder banks
 stand east of the front queue with the reorder control held beside the head
 register, every signal port has a buffer at its pin, the core clock is the
 designed structure of the specification (trunk, eight taps, branches, leaves,
@@ -41,11 +40,15 @@ against +215.2 ps in revision A. Its full sign-off run in both modes reads
 SIGNOFF PASS (recorded with `--record`), with setup +10.6 ps at SS and hold
 +3.3 ps at FF.
 
-These results come from a build that restarted at the clock tree stage. A
-full `make signoff` from a clean checkout, with the build folder empty, was
-started at commit 4573ade (same flow as run 13); it had not finished when this
-README was written, so its figures are not given here, and release 1.0 has
-not been made.
+These results come from a build that restarted at the clock tree stage on run
+10's placement. A full `make signoff` from a clean checkout, with the build
+folder empty, was started at commit 4573ade, whose stage scripts and settings
+are those of run 13 but for a variable renamed in the scan stage. Its first detailed route was stopped by the machine's
+memory limit while two sign-off runs were running, and make was started again
+after the checkout was moved to c39b882 (records only), resuming at the
+detailed route. It had not finished when this README was written, so its
+figures are not given here, and release 1.0 has not been made. A clean-clone
+run of `.ci/run` at commit 4573ade passed all ten of its steps.
 
 ![core clock tree, run 13](runs/clock_tree.png)
 
@@ -169,8 +172,11 @@ accept path of both revisions at SS on their final extraction, and
 `make check-eco-cells` holds the cell list to 300 and compares the macros and
 the supply wires of both final databases.
 
-`make signoff` runs the flow to GDS, writes the macro's power view
-(`make views`) and runs the full sign-off. `make handoff` writes the LEF, the
+`make signoff` runs the flow to GDS for revision A and by its ECO for revision
+B, writes the macro's power view (`make views`), runs the full sign-off of
+both configurations and the own checks on both final databases, and fails at
+the end on any miss (`make signoff-a` signs off revision A alone).
+`make hold-report` counts the hold buffers and delay cells by cause. `make handoff` writes the LEF, the
 Liberty views at SS, TT and FF (one OpenROAD session each), the SDC, and copies
 the GDS, netlist and SPEF of revision A into `build/int_issue/handoff/` and
 those of revision B into `build/int_issue_b/handoff/` (`make handoff-a` and
