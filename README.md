@@ -45,8 +45,8 @@ These results come from a build that restarted at the clock tree stage on run
 folder empty, was started at commit 4573ade, whose stage scripts and settings
 are those of run 13 but for a variable renamed in the scan stage. Its first detailed route was stopped by the machine's
 memory limit while two sign-off runs were running, and make was started again
-after the checkout was moved forward to 4cd27fa (records and documents
-only since 4573ade), resuming at the detailed route. It had not finished when this README was written, so its
+after the checkout was moved forward to the commit of this README (records
+and documents only since 4573ade), resuming at the detailed route. It had not finished when this README was written, so its
 figures are not given here, and release 1.0 has not been made. A clean-clone
 run of `.ci/run` at commit 4573ade passed all ten of its steps.
 
