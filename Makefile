@@ -6,6 +6,11 @@ SHELL = /bin/bash
 
 B = $(BUILD_DIR)
 
+# Each stage and sign-off run appends its wall time and peak memory to a table
+# (times.txt in its build folder). It is set here and not in flow/config.mk,
+# which the stages' stamps read.
+MEASURE = $(PYTHON) flow/measure.py
+
 # stage inputs
 # A stage is redone when the content of its inputs changes: its scripts, the
 # checkpoint before it and the groups of flow/settings.tcl that it reads.
@@ -64,42 +69,42 @@ $(STAGES:%=$(B)/%.inputs): $(B)/%.inputs: flow/settings.tcl flow/config.mk FORCE
 
 # stages
 $(B)/1_synth.v: $(B)/synth.inputs
-	$(YOSYS) -c flow/synth.tcl 2>&1 | tee $(B)/1_synth.log
+	$(MEASURE) $(B)/times.txt synth $(YOSYS) -c flow/synth.tcl 2>&1 | tee $(B)/1_synth.log
 
 $(B)/2_scan.odb: $(B)/scan.inputs
-	$(OPENROAD) flow/scan.tcl 2>&1 | tee $(B)/2_scan.log
+	$(MEASURE) $(B)/times.txt scan $(OPENROAD) flow/scan.tcl 2>&1 | tee $(B)/2_scan.log
 
 $(B)/3_floorplan.odb: $(B)/floorplan.inputs
-	$(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(B)/3_floorplan.log
+	$(MEASURE) $(B)/times.txt floorplan $(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(B)/3_floorplan.log
 
 $(B)/4_pdn.odb: $(B)/pdn.inputs
-	$(OPENROAD) flow/pdn.tcl 2>&1 | tee $(B)/4_pdn.log
+	$(MEASURE) $(B)/times.txt pdn $(OPENROAD) flow/pdn.tcl 2>&1 | tee $(B)/4_pdn.log
 
 $(B)/5_1_global_place.odb: $(B)/global_place.inputs
-	$(OPENROAD) flow/global_place.tcl 2>&1 | tee $(B)/5_1_global_place.log
+	$(MEASURE) $(B)/times.txt global_place $(OPENROAD) flow/global_place.tcl 2>&1 | tee $(B)/5_1_global_place.log
 
 $(B)/5_place.odb: $(B)/place.inputs
-	$(OPENROAD) flow/place.tcl 2>&1 | tee $(B)/5_place.log
+	$(MEASURE) $(B)/times.txt place $(OPENROAD) flow/place.tcl 2>&1 | tee $(B)/5_place.log
 
 $(B)/6_cts.odb: $(B)/cts.inputs
-	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(B)/6_cts.log
+	$(MEASURE) $(B)/times.txt cts $(OPENROAD) flow/cts.tcl 2>&1 | tee $(B)/6_cts.log
 
 $(B)/7_global_route.odb: $(B)/global_route.inputs
-	$(OPENROAD) flow/global_route.tcl 2>&1 | tee $(B)/7_global_route.log
+	$(MEASURE) $(B)/times.txt global_route $(OPENROAD) flow/global_route.tcl 2>&1 | tee $(B)/7_global_route.log
 
 $(B)/8_detail_route.odb: $(B)/detail_route.inputs
-	$(OPENROAD_ROUTE) flow/detail_route.tcl 2>&1 | tee $(B)/8_detail_route.log
+	$(MEASURE) $(B)/times.txt detail_route $(OPENROAD_ROUTE) flow/detail_route.tcl 2>&1 | tee $(B)/8_detail_route.log
 
 $(B)/8_eco.odb: $(B)/eco.inputs
-	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(B)/8_eco.log
+	$(MEASURE) $(B)/times.txt eco $(OPENROAD) flow/eco.tcl 2>&1 | tee $(B)/8_eco.log
 
 $(B)/9_final.odb: $(B)/finish.inputs
-	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(B)/9_final.log
+	$(MEASURE) $(B)/times.txt finish $(OPENROAD) flow/finish.tcl 2>&1 | tee $(B)/9_final.log
 
 $(B)/9_final.def $(B)/9_final.v: $(B)/9_final.odb
 
 $(B)/9_final.gds: $(B)/9_final.odb flow/gds.py
-	klayout -zz -r flow/gds.py -rd def_file=$(B)/9_final.def -rd gds_file=$@ -rd top=$(DESIGN) 2>&1 | tee $(B)/9_final.gds.log
+	$(MEASURE) $(B)/times.txt gds klayout -zz -r flow/gds.py -rd def_file=$(B)/9_final.def -rd gds_file=$@ -rd top=$(DESIGN) 2>&1 | tee $(B)/9_final.gds.log
 
 # checks
 check-floorplan: $(B)/3_floorplan.odb $(B)/5_place.odb
@@ -172,11 +177,17 @@ $(B)/views/fakeregfile_32x46.lib: flow/macro_view.py $(PLATFORM_DIR)/lib/NLDM/fa
 	$(PYTHON) flow/macro_view.py $(PLATFORM_DIR)/lib/NLDM/fakeregfile_32x46.lib $@
 
 # Both revisions are built, signed off and checked, each in full, before the
-# target fails on any miss.
+# target fails on any miss. Each run's printout is kept beside its folder,
+# whose report.json and verdict line go into the hand-off.
+SIGNOFF_OUT_A = build/signoff/$(DESIGN)
+SIGNOFF_OUT_B = build/signoff/$(DESIGN)_eco
+
 signoff: $(B)/9_final.gds $(REVISION_B)/9_final.gds $(REVISION_B)/1_synth.v $(B)/views/fakeregfile_32x46.lib
 	status=0; \
-	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(NUM_THREADS) --out build/signoff/$(DESIGN) || status=1; \
-	$(SIGNOFF) run signoff/$(DESIGN)_eco.toml -j $(NUM_THREADS) --out build/signoff/$(DESIGN)_eco || status=1; \
+	$(MEASURE) $(B)/times.txt signoff_a $(SIGNOFF) run signoff/$(DESIGN).toml -j $(NUM_THREADS) --out $(SIGNOFF_OUT_A) \
+	  2>&1 | tee $(SIGNOFF_OUT_A).log || status=1; \
+	$(MEASURE) $(REVISION_B)/times.txt signoff_b $(SIGNOFF) run signoff/$(DESIGN)_eco.toml -j $(NUM_THREADS) --out $(SIGNOFF_OUT_B) \
+	  2>&1 | tee $(SIGNOFF_OUT_B).log || status=1; \
 	$(MAKE) checks || status=1; \
 	$(MAKE) checks CHECK_DATABASE=$(REVISION_B)/9_final.odb CHECK_NETLIST=$(REVISION_B)/1_synth.v \
 	  CHECK_DIR=$(REVISION_B)/checks || status=1; \
@@ -184,15 +195,58 @@ signoff: $(B)/9_final.gds $(REVISION_B)/9_final.gds $(REVISION_B)/1_synth.v $(B)
 	exit $$status
 
 signoff-a: $(B)/9_final.gds $(B)/views/fakeregfile_32x46.lib
-	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(NUM_THREADS) --out build/signoff/$(DESIGN)
+	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(NUM_THREADS) --out $(SIGNOFF_OUT_A) 2>&1 | tee $(SIGNOFF_OUT_A).log
 
 
-# hand-off views
+# release
+# From one checkout with build/ empty: both revisions built as make signoff
+# builds them, each configuration judged with --release in a folder of its own,
+# the own checks on both revisions and the ECO checks, then the hand-off views
+# with the release runs' reports and their manifests. A miss does not stop the
+# steps after it; the target lists every miss at its end and then fails.
+RELEASE     ?= 1.0
+RELEASE_DIR  = build/release
+OWN_CHECKS   = check-scan-shift check-reset-xstate check-slvt check-port-clocks
+release_vars = SIGNOFF_OUT_A=$(RELEASE_DIR)/$(DESIGN) SIGNOFF_OUT_B=$(RELEASE_DIR)/$(DESIGN)_eco
+
+.PHONY: release
+
+release: $(B)/9_final.gds $(REVISION_B)/9_final.gds $(REVISION_B)/1_synth.v $(B)/views/fakeregfile_32x46.lib
+	mkdir -p $(RELEASE_DIR)
+	rm -f $(RELEASE_DIR)/misses.txt
+	miss() { echo "$$*" | tee -a $(RELEASE_DIR)/misses.txt; }; \
+	$(MEASURE) $(RELEASE_DIR)/times.txt signoff_a $(SIGNOFF) run signoff/$(DESIGN).toml -j $(NUM_THREADS) --release \
+	  --out $(RELEASE_DIR)/$(DESIGN) 2>&1 | tee $(RELEASE_DIR)/$(DESIGN).log \
+	  || miss "revision A: signoff run signoff/$(DESIGN).toml --release: $$(tail -n 1 $(RELEASE_DIR)/$(DESIGN).log)"; \
+	$(MEASURE) $(RELEASE_DIR)/times.txt signoff_b $(SIGNOFF) run signoff/$(DESIGN)_eco.toml -j $(NUM_THREADS) --release \
+	  --out $(RELEASE_DIR)/$(DESIGN)_eco 2>&1 | tee $(RELEASE_DIR)/$(DESIGN)_eco.log \
+	  || miss "revision B: signoff run signoff/$(DESIGN)_eco.toml --release: $$(tail -n 1 $(RELEASE_DIR)/$(DESIGN)_eco.log)"; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) $$check || miss "revision A: make $$check"; \
+	  $(MAKE) $$check CHECK_DATABASE=$(REVISION_B)/9_final.odb CHECK_NETLIST=$(REVISION_B)/1_synth.v \
+	    CHECK_DIR=$(REVISION_B)/checks || miss "revision B: make $$check"; \
+	done; \
+	$(MAKE) check-eco-cells || miss "revision B: make check-eco-cells"; \
+	$(MAKE) revision-b-accept || miss "make revision-b-accept"; \
+	$(MAKE) handoff $(release_vars) || miss "make handoff"; \
+	$(MAKE) manifest $(release_vars) RUN_A="release $(RELEASE)" RUN_B="release $(RELEASE)" || miss "make manifest"; \
+	$(MAKE) compare-views $(release_vars) || miss "make compare-views"
+	if test -s $(RELEASE_DIR)/misses.txt; then \
+	  echo "release $(RELEASE): $$(wc -l < $(RELEASE_DIR)/misses.txt) misses"; cat $(RELEASE_DIR)/misses.txt; exit 1; fi
+	echo "release $(RELEASE): no miss"
+
+
+# hand-off
 # One openroad session for each view and corner. Revision B's views are written
-# from its own folder, which flow/handoff.tcl reads as BUILD_DIR.
+# from its own folder, which flow/handoff.tcl reads as BUILD_DIR. The Liberty
+# views are of mode func; the SDC is written for each mode. The routed database
+# and the sign-off report of the revision's configuration go with the views.
 HANDOFF_CORNERS = SS TT FF
-handoff_files   = $(addprefix $(1)/handoff/$(DESIGN),.lef $(HANDOFF_CORNERS:%=_%.lib) .sdc .gds .v .spef)
+HANDOFF_MODES   = func shift
+handoff_files   = $(addprefix $(1)/handoff/$(DESIGN),.lef $(HANDOFF_CORNERS:%=_%.lib) $(HANDOFF_MODES:%=_%.sdc) \
+                  .gds .v .spef .odb _signoff_report.json _signoff_verdict.txt)
 
+# $(1): build folder, $(2): the sign-off run's folder
 define handoff_rules
 $(1)/handoff/$(DESIGN).lef: $(1)/9_final.odb flow/handoff.tcl
 	BUILD_DIR=$(1) VIEW=lef $$(OPENROAD) flow/handoff.tcl 2>&1 | tee $(1)/handoff_lef.log
@@ -200,8 +254,8 @@ $(1)/handoff/$(DESIGN).lef: $(1)/9_final.odb flow/handoff.tcl
 $(1)/handoff/$(DESIGN)_%.lib: $(1)/9_final.odb flow/handoff.tcl $$(sort $$(wildcard constraints/*.sdc))
 	BUILD_DIR=$(1) VIEW=lib_$$* $$(OPENROAD) flow/handoff.tcl 2>&1 | tee $(1)/handoff_lib_$$*.log
 
-$(1)/handoff/$(DESIGN).sdc: $(1)/9_final.odb flow/handoff.tcl $$(sort $$(wildcard constraints/*.sdc))
-	BUILD_DIR=$(1) VIEW=sdc $$(OPENROAD) flow/handoff.tcl 2>&1 | tee $(1)/handoff_sdc.log
+$(1)/handoff/$(DESIGN)_%.sdc: $(1)/9_final.odb flow/handoff.tcl $$(sort $$(wildcard constraints/*.sdc))
+	BUILD_DIR=$(1) VIEW=sdc_$$* $$(OPENROAD) flow/handoff.tcl 2>&1 | tee $(1)/handoff_sdc_$$*.log
 
 $(1)/handoff/$(DESIGN).gds: $(1)/9_final.gds
 	mkdir -p $$(@D)
@@ -214,10 +268,24 @@ $(1)/handoff/$(DESIGN).v: $(1)/9_final.odb
 $(1)/handoff/$(DESIGN).spef: $(1)/9_final.odb
 	mkdir -p $$(@D)
 	cp $(1)/9_final.spef $$@
+
+$(1)/handoff/$(DESIGN).odb: $(1)/9_final.odb
+	mkdir -p $$(@D)
+	cp $$< $$@
+
+$(1)/handoff/$(DESIGN)_signoff_report.json: FORCE
+	mkdir -p $$(@D)
+	test -s $(2)/report.json || { echo "no sign-off report in $(2)"; exit 1; }
+	cp $(2)/report.json $$@
+
+$(1)/handoff/$(DESIGN)_signoff_verdict.txt: FORCE
+	mkdir -p $$(@D)
+	grep '^SIGNOFF ' $(2).log | tail -n 1 > $$@.new || { echo "no verdict line in $(2).log"; rm -f $$@.new; exit 1; }
+	mv $$@.new $$@
 endef
 
-$(eval $(call handoff_rules,$(B)))
-$(eval $(call handoff_rules,$(REVISION_B)))
+$(eval $(call handoff_rules,$(B),$(SIGNOFF_OUT_A)))
+$(eval $(call handoff_rules,$(REVISION_B),$(SIGNOFF_OUT_B)))
 
 .PHONY: handoff-a handoff-b manifest manifest-a manifest-b manifest-bad compare-views compare-views-bad
 
@@ -238,20 +306,22 @@ manifest-a: $(call handoff_files,$(B))
 manifest-b: $(call handoff_files,$(REVISION_B))
 	$(PYTHON) flow/manifest.py --revision B --run "$(RUN_B)" --output runs/handoff_revision_b.csv $^
 
-# The manifest must refuse revision A's folder with one view gone and one empty.
+# The manifest must refuse revision A's folder with a view, the database and the
+# sign-off report gone, and one view empty.
 manifest-bad: $(call handoff_files,$(B))
 	rm -rf $(B)/tests/handoff_bad
 	mkdir -p $(B)/tests/handoff_bad
 	ln -s $(abspath $^) $(B)/tests/handoff_bad/
-	rm $(B)/tests/handoff_bad/$(DESIGN)_TT.lib $(B)/tests/handoff_bad/$(DESIGN).sdc
-	touch $(B)/tests/handoff_bad/$(DESIGN).sdc
+	rm $(B)/tests/handoff_bad/$(DESIGN)_TT.lib $(B)/tests/handoff_bad/$(DESIGN)_func.sdc
+	rm $(B)/tests/handoff_bad/$(DESIGN).odb $(B)/tests/handoff_bad/$(DESIGN)_signoff_report.json
+	touch $(B)/tests/handoff_bad/$(DESIGN)_func.sdc
 	rm -f $(B)/tests/handoff_bad.csv
 	if $(PYTHON) flow/manifest.py --revision A --run bad --output $(B)/tests/handoff_bad.csv \
 	   $(patsubst $(B)/handoff/%,$(B)/tests/handoff_bad/%,$^) > $(B)/tests/manifest.log 2>&1; then \
-	  echo "manifest passed a folder with a missing and an empty view"; exit 1; fi
+	  echo "manifest passed a folder with missing files and an empty view"; exit 1; fi
 	if test -e $(B)/tests/handoff_bad.csv; then echo "manifest written for a bad folder"; exit 1; fi
 	$(call expect_lines,tests/cases/handoff_missing_view.expected,$(B)/tests/manifest.log,manifest)
-	echo "manifest rejected the missing and the empty view"
+	echo "manifest rejected the missing view, database and report and the empty view"
 
 # pins and timing arcs of the two revisions
 compare-views: $(call handoff_files,$(B)) $(call handoff_files,$(REVISION_B))

@@ -172,27 +172,45 @@ Hand-off views
 one revision. Each view is written from the revision's final database in an
 OpenROAD session of its own, and each Liberty corner in its own session.
 
-============================  ==================================================
-File                          Contents
-============================  ==================================================
-``int_issue.gds``             layout
-``int_issue.lef``             abstract: outline, signal pins, M7 supply pins,
-                              obstructions on M1 to M7
-``int_issue_SS.lib``,         timing model at SS, TT and FF on extracted
-``int_issue_TT.lib``,         parasitics, with the clock latency to the port
-``int_issue_FF.lib``          registers
-``int_issue.v``               netlist
-``int_issue.spef``            extracted parasitics
-``int_issue.sdc``             constraints of mode ``func``
-============================  ==================================================
+====================================  ==================================================
+File                                  Contents
+====================================  ==================================================
+``int_issue.odb``                     routed database (OpenROAD)
+``int_issue.gds``                     layout
+``int_issue.lef``                     abstract: outline, signal pins, M7 supply pins,
+                                      obstructions on M1 to M7
+``int_issue_SS.lib``,                 timing model of mode ``func`` at SS, TT and FF on
+``int_issue_TT.lib``,                 extracted parasitics, with the clock latency to
+``int_issue_FF.lib``                  the port registers
+``int_issue.v``                       netlist
+``int_issue.spef``                    extracted parasitics
+``int_issue_func.sdc``                constraints of mode ``func``
+``int_issue_shift.sdc``               constraints of mode ``shift``
+``int_issue_signoff_report.json``     the sign-off report of the revision's
+                                      configuration (``signoff/int_issue.toml`` for
+                                      revision A, ``signoff/int_issue_eco.toml`` for
+                                      revision B)
+``int_issue_signoff_verdict.txt``     that run's verdict line
+====================================  ==================================================
+
+The Liberty views describe mode ``func`` only: they are written from the
+functional constraints with ``scan_en`` held at 0, so that scan shift paths are
+not in them. Shift timing is closed inside the block and is given by
+``int_issue_shift.sdc``. Both SDC files are written with the port budgets
+resolved to numbers against the reference registers that the extracted clock
+tree gives.
+
+The sign-off report is taken from the run named by ``SIGNOFF_OUT_A`` and
+``SIGNOFF_OUT_B`` (by default the folders of ``make signoff``); ``make
+release`` takes it from its ``--release`` runs.
 
 ``make manifest RUN_A=name RUN_B=name`` lists each folder in
 ``runs/handoff_revision_a.csv`` and ``runs/handoff_revision_b.csv``: every file
 with its size and SHA-256, the run that built it, and the commit checked out
-when the manifest is written, with a note whether tracked files were modified.
+when the manifest is written, with a note whether tracked files other than the manifests were modified.
 A manifest is therefore written right after its views are built. The script
-refuses a folder with a view missing, an empty view or a file that is not a
-view, and then writes nothing.
+refuses a folder with a file missing (the database and the sign-off report
+included), an empty file or a file that is not a view, and then writes nothing.
 
 ``make compare-views`` reads the LEF and the three Liberty views of both
 revisions. It compares the macro size and each pin's name, direction, use and

@@ -46,7 +46,8 @@ $(REVISION_B)/1_synth.v: $(REVISION_B)/design.json flow/synth.tcl flow/settings.
 	jq --arg root $(CURDIR)/ '.files |= map(if startswith("/") then . else $$root + . end)' \
 	  $(REVISION_B)/design.json > $(REVISION_B)/synthesis/design.json
 	ln -sfn $(CURDIR)/flow $(REVISION_B)/synthesis/flow
-	cd $(REVISION_B)/synthesis && BUILD_DIR=$(abspath $(REVISION_B)) $(YOSYS) -c flow/synth.tcl 2>&1 \
+	cd $(REVISION_B)/synthesis && BUILD_DIR=$(abspath $(REVISION_B)) $(PYTHON) $(CURDIR)/flow/measure.py \
+	  $(abspath $(REVISION_B))/times.txt synth $(YOSYS) -c flow/synth.tcl 2>&1 \
 	  | tee $(abspath $(REVISION_B))/1_synth.log
 
 # lint and bench
@@ -79,18 +80,18 @@ $(revision_b_stages:%=$(REVISION_B)/%.inputs): $(REVISION_B)/%.inputs: flow/sett
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "revision B $*: inputs changed"; fi
 
 $(REVISION_B)/8_eco.odb: $(REVISION_B)/eco.inputs
-	REVISION_B=$(REVISION_B) $(OPENROAD_ROUTE) flow/eco_revision_b.tcl 2>&1 | tee $(REVISION_B)/8_eco.log
+	REVISION_B=$(REVISION_B) $(MEASURE) $(REVISION_B)/times.txt eco $(OPENROAD_ROUTE) flow/eco_revision_b.tcl 2>&1 | tee $(REVISION_B)/8_eco.log
 
 $(ECO_CELLS) $(REVISION_B)/8_eco.accept: $(REVISION_B)/8_eco.odb
 
 # extraction, netlist and GDS as in the finish stage
 $(REVISION_B)/9_final.odb: $(REVISION_B)/finish.inputs
-	BUILD_DIR=$(REVISION_B) $(OPENROAD) flow/finish.tcl 2>&1 | tee $(REVISION_B)/9_final.log
+	BUILD_DIR=$(REVISION_B) $(MEASURE) $(REVISION_B)/times.txt finish $(OPENROAD) flow/finish.tcl 2>&1 | tee $(REVISION_B)/9_final.log
 
 $(REVISION_B)/9_final.def $(REVISION_B)/9_final.v $(REVISION_B)/9_final.spef: $(REVISION_B)/9_final.odb
 
 $(REVISION_B)/9_final.gds: $(REVISION_B)/9_final.odb flow/gds.py
-	klayout -zz -r flow/gds.py -rd def_file=$(REVISION_B)/9_final.def -rd gds_file=$@ -rd top=$(DESIGN) 2>&1 \
+	$(MEASURE) $(REVISION_B)/times.txt gds klayout -zz -r flow/gds.py -rd def_file=$(REVISION_B)/9_final.def -rd gds_file=$@ -rd top=$(DESIGN) 2>&1 \
 	  | tee $(REVISION_B)/9_final.gds.log
 
 # accept path of both revisions at SS on the finish stage's extraction, one

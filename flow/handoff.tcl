@@ -32,15 +32,21 @@ switch -glob $view {
     read_spef $design(build)/9_final.spef
     write_timing_model -library_name $design(name)_$corner $out/$design(name)_$corner.lib
   }
-  sdc {
+  sdc_* {
+    # The constraints of one mode, with the port budgets resolved to numbers.
+    set mode [string range $view 4 end]
+    if {$mode ni {func shift}} {
+      error "unknown mode $mode"
+    }
     source $kit(dir)/liberty_suppressions.tcl
     foreach lib $kit(libs_SS) {
       read_liberty $lib
     }
     read_liberty $kit(macro_lib)
     set ::clock_tree_built 1
-    read_sdc $design(sdc)
-    write_sdc -no_timestamp $out/$design(name).sdc
+    read_spef $design(build)/9_final.spef
+    read_sdc constraints/$mode.sdc
+    write_sdc -no_timestamp $out/$design(name)_$mode.sdc
   }
   default {
     error "unknown view $view"

@@ -72,7 +72,10 @@ if errors:
 
 # source
 commit = git("rev-parse", "HEAD").strip()
-tree = "clean" if not git("status", "--porcelain", "--untracked-files=no").strip() else "modified"
+# The manifests themselves are left out, so that the second revision's manifest,
+# written after the first, still sees a clean tree.
+changed = git("status", "--porcelain", "--untracked-files=no", "--", ".", ":(exclude)runs/handoff_revision_*.csv")
+tree = "clean" if not changed.strip() else "modified"
 
 # The file is renamed into place only when complete, so a failed run keeps the old one.
 lines = [

@@ -177,14 +177,25 @@ B, writes the macro's power view (`make views`), runs the full sign-off of
 both configurations and the own checks on both final databases, and fails at
 the end on any miss (`make signoff-a` signs off revision A alone).
 `make hold-report` counts the hold buffers and delay cells by cause. `make handoff` writes the LEF, the
-Liberty views at SS, TT and FF (one OpenROAD session each), the SDC, and copies
-the GDS, netlist and SPEF of revision A into `build/int_issue/handoff/` and
-those of revision B into `build/int_issue_b/handoff/` (`make handoff-a` and
+Liberty views of mode `func` at SS, TT and FF (one OpenROAD session each), the
+SDC of each mode, and copies the routed database, GDS, netlist, SPEF and the
+sign-off report and verdict line of revision A into `build/int_issue/handoff/`
+and those of revision B into `build/int_issue_b/handoff/` (`make handoff-a` and
 `make handoff-b` for one revision). `make manifest RUN_A=name RUN_B=name`
-lists every view with its size and SHA-256, the run and the commit in
+lists every file with its size and SHA-256, the run and the commit in
 `runs/handoff_revision_a.csv` and `runs/handoff_revision_b.csv`, and
 `make compare-views` checks that the two revisions' LEF and Liberty views have
 the same pins and timing arcs (integration notes, *Hand-off views*).
+
+`make release` makes a release from one checkout with `build/` empty: both
+revisions built as `make signoff` builds them, `signoff run --release` on both
+configurations (folders `build/release/int_issue` and
+`build/release/int_issue_eco`), the own checks on both revisions, the ECO
+checks and the accept path, then the hand-off with the release runs' reports,
+the manifests and the view comparison. A miss does not stop the steps after
+it; the target prints every miss at its end (`build/release/misses.txt`) and
+fails. Each stage and sign-off run appends its wall time and peak memory to
+`times.txt` in its build folder (`flow/measure.py`).
 `make checks` runs the project's own checks (`checks/README.rst`), and
 `make checks-bad` shows each of them rejecting a bad input.
 
