@@ -24,6 +24,7 @@ Run    Commit   Stage reached    WNS (ps)  TNS (ps)   Hold      Overflow  DRC   
 12     2ccdc13  sign-off         -0.3      -0.3       -3.6      0         0      8,880      revision B by ECO on run 10
 13     7f852f4  sign-off         0.0       0.0        +3.3      0         0      8,855      designed scan_en distribution
 14     7f852f4  sign-off         0.0       0.0        +3.3      0         0      8,861      revision B by ECO on run 13
+15     d855407  release          0.0       0.0        +3.3      0         0      8,855      release 1.0 from a clean checkout
 =====  =======  ===============  ========  =========  ========  ========  =====  =========  =====================================
 
 WNS and TNS of runs 03 to 05 are read on global-route parasitics at the end of
@@ -40,4 +41,7 @@ quarter. Run 10 is read like run 07, by the full sign-off run; its area is sign-
 cell area, without taps and fill. Run 11 is read like run 10. Run 12 is revision B, built by the ECO stage on run 10's
 final database and read like run 10 with revision B's sign-off configuration. Runs 13 and 14 are read like
 runs 10 and 12; run 13 starts at the clock tree stage on run 10's placement, and
-run 14 is revision B on run 13's final database.
+run 14 is revision B on run 13's final database. Run 15 is ``make release``
+from a clean checkout: both revisions from synthesis, read like runs 13 and 14
+with ``--release``; its row gives revision A, and revision B's figures equal
+run 14's.

@@ -9,7 +9,7 @@ the execution cluster to the south, and retires three operations per cycle from
 a 128-entry reorder payload. The front queue and the reorder payload are held in
 ten `fakeregfile_32x46` macros along the north edge.
 
-![routed layout, run 13](runs/routed.png)
+![routed layout, run 13 (equal to release 1.0)](runs/routed.png)
 
 The design is described in [the specification](doc/specification.rst), its
 ports in [the interface document](doc/interface.rst), the plan review in
@@ -19,87 +19,93 @@ ports in [the interface document](doc/interface.rst), the plan review in
 
 ## Status
 
-Revision A is signed off: the full sign-off run in modes `func` and `shift`
-reads SIGNOFF PASS on run 13 (flow of commit 7f852f4 from the clock tree stage
-on run 10's placement; sign-off recorded with `--record` at c39b882). Its RTL is frozen at commit 29a1fe8. The reorder banks
-stand east of the front queue with the reorder control held beside the head
-register, every signal port has a buffer at its pin, the core clock is the
-designed structure of the specification (trunk, eight taps, branches, leaves,
-and the clock gates cloned into the leaves, picture below), and `scan_en` is a
-designed distribution of its own. The ECO stage now reads setup as sign-off
-does and hold within 1 ps, so its repair round closes what it finds (run 11
-record). One of the project's own checks still fails: the port-clock window
-reads 63.0 ps at SS against its 53 ps (46.6 at TT and 37.4 at FF pass);
-sign-off's own port-register bound passes (35.1 ps from the mean, limit 53).
+Release 1.0 is made. `make release` from a fresh clone of main at commit
+d855407, with the build folder empty (run 15), built revision A from synthesis
+and revision B by its ECO on revision A's final database, and
+`signoff run --release` reads SIGNOFF PASS on both configurations
+(`signoff/int_issue.toml`: 29 passed; `signoff/int_issue_eco.toml`: 30
+passed; nothing pending). Release 1.0 is tagged `v1.0` on the commit that
+records run 15, which differs from the build's commit d855407 only in records
+and documents (the run 15 record, its table script `flow/compare_reports.py`,
+which the build does not run, the manifests, this README and the checks'
+notes). Run 15 reproduces runs 13 and 14 figure for figure (equal netlists,
+SPEF and GDS but for time stamps), so the figures below are run 15's and
+equal those of runs 13 and 14.
 
-Revision B is built as an ECO on revision A's final database (run 14, on run
-13): 35 logic cells added in free sites, no cell moved or resized, 74 nets
-routed again with 0 violations, the routed netlist proved equivalent to the
-resynthesized revision B RTL, and its accept path reads +146.6 ps at SS
-against +215.2 ps in revision A. Its full sign-off run in both modes reads
-SIGNOFF PASS (recorded with `--record`), with setup +10.6 ps at SS and hold
-+3.3 ps at FF.
+Revision A: setup +10.6 ps at SS, hold +3.3 ps at FF, 71,345 cells, 35.7 mW,
+1.11% IR drop, clock latency 297.5 ps and skew 72.3 ps at SS. The reorder
+banks stand east of the front queue with the reorder control held beside the
+head register, every signal port has a buffer at its pin, the core clock is
+the designed structure of the specification (trunk, eight taps, branches,
+leaves, and the clock gates cloned into the leaves, picture below), and
+`scan_en` is a designed distribution of its own.
 
-These results come from a build that restarted at the clock tree stage on run
-10's placement. A full `make signoff` from a clean checkout, with the build
-folder empty, was started at commit 4573ade, whose stage scripts and settings
-are those of run 13 but for a variable renamed in the scan stage. Its first detailed route was stopped by the machine's
-memory limit while two sign-off runs were running, and make was started again
-after the checkout was moved forward to the commit of this README (records
-and documents only since 4573ade), resuming at the detailed route. It had not finished when this README was written, so its
-figures are not given here, and release 1.0 has not been made. A clean-clone
-run of `.ci/run` at commit 4573ade passed all ten of its steps.
+Revision B is an ECO on revision A's final database: 35 logic cells added in
+free sites, no cell moved or resized, 74 nets routed again with 0 violations,
+the routed netlist proved equivalent to the resynthesized revision B RTL, and
+its accept path reads +146.6 ps at SS against +215.2 ps in revision A; setup
++10.6 ps at SS and hold +3.3 ps at FF.
 
-![core clock tree, run 13](runs/clock_tree.png)
+Open: one of the project's own checks fails on both revisions. The
+port-clock window reads 63.0 ps at SS against its 53 ps (46.6 at TT and 37.4
+at FF pass); sign-off's own port-register bound passes (35.1 ps from the
+mean, limit 53). Its two extremes are smallest-size (BUFx2) leaf buffers: one
+with a single port register, early at the west edge, and one with ten port
+registers, late under a branch that a sibling leaf's upsizing loads; the
+clock tree stage balances them on placement estimates, which read the east
+taps up to 10 ps late. Release 1.0 goes out with this miss listed.
+
+![core clock tree, run 13 (equal to release 1.0)](runs/clock_tree.png)
 
 | Item | State |
 |---|---|
 | specification, interface, review table, integration notes | written (`doc/`), with the review cases of the floorplan, clock, timing correlation and `scan_en` (24 to 32) and the two revisions |
 | RTL, every unit at full size, `QUEUE_DEPTH` 16 | frozen at 29a1fe8; passes the testbench |
-| reference model and testbench, twelve runs | pass on both revisions; 100% of lines and branches (run 13 sign-off) |
-| mutants | 96.7% caught, 95% of control mutants (run 13 sign-off); the survivors change no output (review table) |
-| constraints, modes `func` and `shift` | written; `--early` passes; sdc, constrained and exceptions pass on the routed design (run 13) |
+| reference model and testbench, twelve runs | pass on both revisions; 100% of lines and branches (run 15 sign-off) |
+| mutants | 96.7% caught, 95% of control mutants (run 15 sign-off); the survivors change no output (review table) |
+| constraints, modes `func` and `shift` | written; `--early` passes; sdc, constrained and exceptions pass on the routed design (run 15) |
 | flow through placement, scan and clock gates in | runs in CI |
 | accept path slack of at least 100 ps | met: +215.2 ps in revision A and +146.6 ps in revision B at SS on extracted wires (run 14 record) |
 | reorder control beside the ready check | met: reorder banks east of the front queue, control held during global placement at a point derived from the macros, 9.7 um from the head register (floorplan check, limit 20 um) |
-| clock tree | the designed structure, built by `flow/clock_structure.tcl` and sized by `flow/cts.tcl`: 1,013 clock gates at leaf depth, latency 297.5 ps at SS, skew 72.3 ps, port registers 35.1 ps from the mean, clock slew 58.3 ps at TT (run 13 sign-off) |
-| `scan_en` | a designed distribution (`flow/scan_enable_structure.tcl`): 8 trunk, 47 branch and 283 leaf buffers, 156.5 ps at SS on global routes; no pin over 320 ps in sign-off (run 13) |
-| scan | 8 chains of 881 to 882 flip-flops, cut again by clock leaf after the tree (892 delay cells on links between leaves); shift simulation of the final netlist passes (run 13) |
-| routing | global route without overflow; detailed route and the ECO round with 0 violations (run 13) |
-| sign-off of revision A, both modes | SIGNOFF PASS (run 13, recorded in `runs/signoff.csv`) |
-| ECO stage after routing | one repair round on the stage's own extraction, which now reads setup as sign-off does and hold within 1 ps (run 11 record); on run 13 it changed 34 cells and routed 71 nets again with 0 violations |
-| own checks (scan shift, four-state reset, SLVT share, port clocks) | scan shift, reset and SLVT pass on run 13; the port-clock check fails at SS: port register arrivals span 63.0 ps against its 53 ps window, and pass at TT (46.6 ps) and FF (37.4 ps) |
-| hand-off views | `make handoff` built both revisions' views from runs 13 and 14 into their own folders (not committed); their manifests are `runs/handoff_revision_a.csv` and `runs/handoff_revision_b.csv`, and `make compare-views` reads SAME (1,374 pins and 2,094 arcs at each corner, LEF pins equal); the manifests of the release run are still to come |
-| change order (revision B) | `make revision-b-eco` on run 13's final database (run 14): 35 logic cells added, none moved, 74 nets routed again with 0 violations, equivalent to the revision B RTL, macros and supply wires equal to revision A's; SIGNOFF PASS in both modes (recorded); own checks as revision A |
+| clock tree | the designed structure, built by `flow/clock_structure.tcl` and sized by `flow/cts.tcl`: 1,013 clock gates at leaf depth, latency 297.5 ps at SS, skew 72.3 ps, port registers 35.1 ps from the mean, clock slew 58.3 ps at TT (run 15 sign-off) |
+| `scan_en` | a designed distribution (`flow/scan_enable_structure.tcl`): 8 trunk, 47 branch and 283 leaf buffers, 156.5 ps at SS on global routes; no pin over 320 ps in sign-off (run 15) |
+| scan | 8 chains of 881 to 882 flip-flops, cut again by clock leaf after the tree (892 delay cells on links between leaves); shift simulation of the final netlist passes (run 15) |
+| routing | global route without overflow; detailed route and the ECO round with 0 violations (run 15) |
+| sign-off of revision A, both modes | SIGNOFF PASS with `--release` (run 15); figures recorded in `runs/signoff.csv` (run 13, equal) |
+| ECO stage after routing | one repair round on the stage's own extraction, which now reads setup as sign-off does and hold within 1 ps (run 11 record); on run 15 it changed 34 cells and routed 71 nets again with 0 violations |
+| own checks (scan shift, four-state reset, SLVT share, port clocks) | scan shift, reset and SLVT pass on both revisions (run 15); the port-clock check fails at SS: port register arrivals span 63.0 ps against its 53 ps window, and pass at TT (46.6 ps) and FF (37.4 ps) |
+| hand-off views | `make release` built both revisions' hand-off into `build/int_issue/handoff/` and `build/int_issue_b/handoff/` (not committed): routed database, GDS, LEF, Liberty of mode `func` at SS, TT and FF, netlist, SPEF, the SDC of modes `func` and `shift`, and the `--release` sign-off report with its verdict line; manifests `runs/handoff_revision_a.csv` and `runs/handoff_revision_b.csv` written from a clean tree at d855407; `make compare-views` reads SAME (run 15) |
+| change order (revision B) | `make revision-b-eco` on revision A's final database (run 15, as run 14): 35 logic cells added, none moved, 74 nets routed again with 0 violations, equivalent to the revision B RTL, macros and supply wires equal to revision A's; SIGNOFF PASS with `--release` in both modes; own checks as revision A |
 | issue rate of long operations | measured by the workload run (specification, *Depth*): multiply stream 1.80 per cycle in revision A and 1.50 in revision B, load stream 1.64 and 1.34 (1.64, 1.50, 1.34 and 1.20 at L+1); awaiting the performance architects' decision on revision B |
-| release 1.0 | not made |
+| release 1.0 | made by `make release` at d855407 (run 15): SIGNOFF PASS with `--release` on both configurations; tagged `v1.0`; the own port-clock window at SS is listed open |
 
 ## Targets and results
 
 Figures come from the runs named; run records are in `runs/`. Sign-off
-figures of revision A are those of the recorded full run on run 13
-(`runs/signoff.csv`, commit c39b882).
+figures of revision A are those of run 15, the release 1.0 build at d855407
+(`signoff run --release`), which equal the recorded run 13 in every figure
+(`runs/signoff.csv`, recorded at c39b882; run 15 record).
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| core clock | 937.5 MHz (1,066.667 ps) | met: +10.6 ps at SS, +262.6 ps at TT, +310.7 ps at FF | run 13, 7f852f4 |
-| hold | no violation | met: +3.3 ps at FF, +7.8 ps at TT, +11.7 ps at SS | run 13, 7f852f4 |
-| cells | about 50,000 (limit 150,000 synthesized) | 65,273 synthesized (60,091 logic cells); 71,345 placed after the clock tree, repair and routing, without taps and fill | run 13, 7f852f4 |
-| lane operations per cycle | at least 3 | 3.000 | run 13 sign-off, RTL 29a1fe8 |
-| retired operations per cycle | at least 3 | 3.000 | run 13 sign-off, RTL 29a1fe8 |
-| issues per cycle | at least 2 | 2.000 | run 13 sign-off, RTL 29a1fe8 |
-| empty-queue latency | at most 11 cycles | 6 | run 13 sign-off, RTL 29a1fe8 |
-| outline | 4.5:1, 48% utilization | 300.510 x 66.780 um (20,068 um2), 48.0% at the floorplan, 52.3% routed | run 13, 7f852f4 |
-| SLVT share | at most 25% | 0% | run 13, 7f852f4 |
-| port-register clock window | 53 ps from the mean | 35.1 ps (sign-off); own check: span 63.0 ps at SS, over its 53 ps window (46.6 at TT, 37.4 at FF) | run 13, 7f852f4 |
-| clock slew at TT | at most 60 ps | 58.3 ps at the worst register clock pin (sign-off) | run 13, 7f852f4 |
-| signal slew | at most 320 ps | met at every corner (sign-off); `scan_en` 156.5 ps at SS on global routes | run 13, 7f852f4 |
-| port buffers | every signal port | every port but the two unread `cfg_addr` bits | run 13, 7f852f4 |
-| scan | eight chains within 10% | 8 chains of 881 to 882 flip-flops, 1 lockup latch, shifted in simulation of the final netlist | run 13, 7f852f4 |
-| routing layers | M1 to M7 | signals M2 to M7; grid M1, M2 rails and M5, M6, M7 straps fed at M7 pins | run 13 |
-| power on the workload | reported | 35.7 mW at TT, of which 20.0 mW in the ten macros and 4.7 mW in the clock | run 13, 7f852f4 |
-| static IR drop | at most 2% | 1.11% (7.8 mV) | run 13, 7f852f4 |
-| DRC, LVS | clean | clean by sign-off (LVS traces metal to the cells' pins, the kit has no deck) | run 13, 7f852f4 |
+| core clock | 937.5 MHz (1,066.667 ps) | met: +10.6 ps at SS, +262.6 ps at TT, +310.7 ps at FF | run 15, d855407 |
+| hold | no violation | met: +3.3 ps at FF, +7.8 ps at TT, +11.7 ps at SS | run 15, d855407 |
+| cells | about 50,000 (limit 150,000 synthesized) | 65,273 synthesized (60,091 logic cells); 71,345 placed after the clock tree, repair and routing, without taps and fill | run 15, d855407 |
+| lane operations per cycle | at least 3 | 3.000 | run 15 sign-off, RTL 29a1fe8 |
+| retired operations per cycle | at least 3 | 3.000 | run 15 sign-off, RTL 29a1fe8 |
+| issues per cycle | at least 2 | 2.000 | run 15 sign-off, RTL 29a1fe8 |
+| empty-queue latency | at most 11 cycles | 6 | run 15 sign-off, RTL 29a1fe8 |
+| outline | 4.5:1, 48% utilization | 300.510 x 66.780 um (20,068 um2), 48.0% at the floorplan, 52.3% routed | run 15, d855407 |
+| SLVT share | at most 25% | 0% | run 15, d855407 |
+| port-register clock window | 53 ps from the mean | 35.1 ps (sign-off); own check: span 63.0 ps at SS, over its 53 ps window (46.6 at TT, 37.4 at FF) | run 15, d855407 |
+| clock slew at TT | at most 60 ps | 58.3 ps at the worst register clock pin (sign-off) | run 15, d855407 |
+| signal slew | at most 320 ps | met at every corner (sign-off); `scan_en` 156.5 ps at SS on global routes | run 15, d855407 |
+| port buffers | every signal port | every port but the two unread `cfg_addr` bits | run 15, d855407 |
+| scan | eight chains within 10% | 8 chains of 881 to 882 flip-flops, 1 lockup latch, shifted in simulation of the final netlist | run 15, d855407 |
+| routing layers | M1 to M7 | signals M2 to M7; grid M1, M2 rails and M5, M6, M7 straps fed at M7 pins | run 15 |
+| power on the workload | reported | 35.7 mW at TT, of which 20.0 mW in the ten macros and 4.7 mW in the clock | run 15, d855407 |
+| static IR drop | at most 2% | 1.11% (7.8 mV) | run 15, d855407 |
+| DRC, LVS | clean | clean by sign-off (LVS traces metal to the cells' pins, the kit has no deck) | run 15, d855407 |
 
 ## Test command
 
