@@ -24,9 +24,9 @@ d855407, with the build folder empty (run 15), built revision A from synthesis
 and revision B by its ECO on revision A's final database, and
 `signoff run --release` reads SIGNOFF PASS on both configurations
 (`signoff/int_issue.toml`: 29 passed; `signoff/int_issue_eco.toml`: 30
-passed; nothing pending). Release 1.0 is tagged `v1.0` on the commit that
-records run 15, which differs from the build's commit d855407 only in records
-and documents (the run 15 record, its table script `flow/compare_reports.py`,
+passed; nothing pending). Release 1.0 is tagged `v1.0` on commit aaf92c7,
+which records run 15 and differs from the build's commit d855407 only in
+records and documents (the run 15 record, its table script `flow/compare_reports.py`,
 which the build does not run, the manifests, this README and the checks'
 notes). Run 15 reproduces runs 13 and 14 figure for figure (equal netlists,
 SPEF and GDS but for time stamps), so the figures below are run 15's and
@@ -77,7 +77,7 @@ taps up to 10 ps late. Release 1.0 goes out with this miss listed.
 | hand-off views | `make release` built both revisions' hand-off into `build/int_issue/handoff/` and `build/int_issue_b/handoff/` (not committed): routed database, GDS, LEF, Liberty of mode `func` at SS, TT and FF, netlist, SPEF, the SDC of modes `func` and `shift`, and the `--release` sign-off report with its verdict line; manifests `runs/handoff_revision_a.csv` and `runs/handoff_revision_b.csv` written from a clean tree at d855407; `make compare-views` reads SAME (run 15) |
 | change order (revision B) | `make revision-b-eco` on revision A's final database (run 15, as run 14): 35 logic cells added, none moved, 74 nets routed again with 0 violations, equivalent to the revision B RTL, macros and supply wires equal to revision A's; SIGNOFF PASS with `--release` in both modes; own checks as revision A |
 | issue rate of long operations | measured by the workload run (specification, *Depth*): multiply stream 1.80 per cycle in revision A and 1.50 in revision B, load stream 1.64 and 1.34 (1.64, 1.50, 1.34 and 1.20 at L+1); awaiting the performance architects' decision on revision B |
-| release 1.0 | made by `make release` at d855407 (run 15): SIGNOFF PASS with `--release` on both configurations; tagged `v1.0`; the own port-clock window at SS is listed open |
+| release 1.0 | made by `make release` at d855407 (run 15): SIGNOFF PASS with `--release` on both configurations; tagged `v1.0` on aaf92c7; the own port-clock window at SS is listed open |
 
 ## Targets and results
 
