@@ -40,7 +40,7 @@ finish_settings       = design kit placement clock_tree routing finish
 
 STAGES = synth scan floorplan pdn global_place place cts global_route detail_route eco finish
 
-.PHONY: all synth scan floorplan pdn global_place place cts global_route detail_route eco finish check-floorplan check-floorplan-bad flow-check image image-routed image-clock clock-report hold-report scan-enable-report early views signoff signoff-a handoff clean FORCE
+.PHONY: all synth scan floorplan pdn global_place place cts global_route detail_route eco finish check-floorplan check-floorplan-bad flow-check image image-routed image-clock clock-report clock-leaf-report hold-report scan-enable-report early views signoff signoff-a handoff clean FORCE
 
 all: place
 
@@ -140,6 +140,18 @@ clock-report: $(foreach corner,slow typical fast,$(B)/clock_report_$(corner).txt
 
 $(B)/clock_report_%.txt: $(B)/9_final.odb flow/clock_report.tcl
 	CORNER=$* $(OPENROAD) flow/clock_report.tcl 2>&1 | tee $(B)/clock_report_$*.log
+
+# core clock by leaf (ungated, port-register, gate clone, macro) with each
+# leaf's cell, load, wire and arrival, at SS, TT and FF on the final extraction
+# and at SS on placement estimates, one corner a session
+clock-leaf-report: $(foreach corner,slow typical fast,$(B)/clock_leaves_$(corner).csv) $(B)/clock_leaves_slow_placement.csv
+
+$(B)/clock_leaves_%_placement.csv: $(B)/9_final.odb flow/clock_leaf_report.tcl
+	CORNER=$* CLOCK_PARASITICS=placement CLOCK_LEAF_REPORT=$@ $(OPENROAD) flow/clock_leaf_report.tcl 2>&1 \
+	  | tee $(B)/clock_leaves_$*_placement.log
+
+$(B)/clock_leaves_%.csv: $(B)/9_final.odb flow/clock_leaf_report.tcl
+	CORNER=$* CLOCK_LEAF_REPORT=$@ $(OPENROAD) flow/clock_leaf_report.tcl 2>&1 | tee $(B)/clock_leaves_$*.log
 
 # scan_en slews at three corners on global routes
 scan-enable-report: $(B)/scan_enable_report.txt

@@ -25,6 +25,7 @@ Run    Commit   Stage reached    WNS (ps)  TNS (ps)   Hold      Overflow  DRC   
 13     7f852f4  sign-off         0.0       0.0        +3.3      0         0      8,855      designed scan_en distribution
 14     7f852f4  sign-off         0.0       0.0        +3.3      0         0      8,861      revision B by ECO on run 13
 15     d855407  release          0.0       0.0        +3.3      0         0      8,855      release 1.0 from a clean checkout
+16     aaf92c7  measurement      n/a       n/a        n/a       n/a       n/a    n/a        the core clock by leaf on release 1.0
 =====  =======  ===============  ========  =========  ========  ========  =====  =========  =====================================
 
 WNS and TNS of runs 03 to 05 are read on global-route parasitics at the end of
@@ -44,4 +45,5 @@ runs 10 and 12; run 13 starts at the clock tree stage on run 10's placement, and
 run 14 is revision B on run 13's final database. Run 15 is ``make release``
 from a clean checkout: both revisions from synthesis, read like runs 13 and 14
 with ``--release``; its row gives revision A, and revision B's figures equal
-run 14's.
+run 14's. Run 16 measures run 15's final database with ``make
+clock-leaf-report`` and changes nothing.
