@@ -132,8 +132,8 @@ and leaf levels twice, lets a buffer that its siblings moved turn back once,
 puts a BUFx2 pad ahead of a leaf, branch or clone still over 12 ps early at
 its smallest allowed size (two at most), balances the branches and leaves
 again after the hold repair, and groups a gate's registers over the whole
-strip. The global route stage balances once more on its wires; that part had
-not finished when this record was written.
+strip. The global route stage balances once more on its wires (there with
+commit dd1687c, which counts the macro clock pins once in the target).
 
 A first attempt, with the target fixed once for all levels and turning back
 allowed without limit, was stopped at the clock tree stage: the branch level
@@ -164,7 +164,12 @@ after its first call and 37.7 ps after the second, against 74.1 ps for
 release 1.0 on the same estimates. The 792 pads (637 in the first call, 155
 after the repairs) are the cost: they add to clock power and raise the mean
 arrival by 17 ps, and the hold misses left at the end of the stage come from
-the balance after the hold repair. Whether the extracted skew follows, and
-what the pads cost in clock power, needs the trial's routed database; the
-next step is to pad only what the structure cannot fix (one-register leaves
+the balance after the hold repair. The global route stage's balance, four routed passes a level, then read
+6,993 clock pins from 337.6 to 376.3 ps at SS on global-route wires (skew
+38.7 ps, mean 350.7 ps), port registers spanning 36.0 ps, with 278 more pads
+(1,070 in all). Right after it the stage stopped with EST-0104 (inconsistent
+parasitics state) where it estimates the wires again for its report, so the
+trial has no routed database. Whether the extracted skew follows, and what the
+pads cost in clock power, is therefore not known; the stage's error comes
+first, and the next step is to pad only what the structure cannot fix (one-register leaves
 and clones) and to count the pads' power against the 10% bound on clock power.

@@ -77,7 +77,7 @@ taps up to 10 ps late. Release 1.0 goes out with this miss listed.
 | hand-off views | `make release` built both revisions' hand-off into `build/int_issue/handoff/` and `build/int_issue_b/handoff/` (not committed): routed database, GDS, LEF, Liberty of mode `func` at SS, TT and FF, netlist, SPEF, the SDC of modes `func` and `shift`, and the `--release` sign-off report with its verdict line; manifests `runs/handoff_revision_a.csv` and `runs/handoff_revision_b.csv` written from a clean tree at d855407; `make compare-views` reads SAME (run 15) |
 | change order (revision B) | `make revision-b-eco` on revision A's final database (run 15, as run 14): 35 logic cells added, none moved, 74 nets routed again with 0 violations, equivalent to the revision B RTL, macros and supply wires equal to revision A's; SIGNOFF PASS with `--release` in both modes; own checks as revision A |
 | issue rate of long operations | measured by the workload run (specification, *Depth*): multiply stream 1.80 per cycle in revision A and 1.50 in revision B, load stream 1.64 and 1.34 (1.64, 1.50, 1.34 and 1.20 at L+1); awaiting the performance architects' decision on revision B |
-| core clock balance (release 1.1) | open. Measured on release 1.0 (run 16): skew over all clock pins 75.6 ps at SS on late arrivals (sign-off 72.3), 54.6 at TT, 43.3 at FF; four causes: trunk and tap wires misjudged by placement estimates (east taps 5 to 10 ps), 67 one-register gate clones at tap edges 22 ps early, one-register leaves early at the smallest size, and a balance that stopped before converging. A reworked balance is in trial at the clock tree stage and not in the flow (run 16 record) |
+| core clock balance (release 1.1) | open. Measured on release 1.0 (run 16): skew over all clock pins 75.6 ps at SS on late arrivals (sign-off 72.3), 54.6 at TT, 43.3 at FF; four causes: trunk and tap wires misjudged by placement estimates (east taps 5 to 10 ps), 67 one-register gate clones at tap edges 22 ps early, one-register leaves early at the smallest size, and a balance that stopped before converging. A reworked balance, kept outside the flow, halved the spread at the clock tree stage (63.7 to 35.9 ps at SS on estimates) and read 38.7 ps on global-route wires, with 1,070 pad buffers, and its global route stage then stopped on EST-0104; nothing routed (run 16 record) |
 | release 1.0 | made by `make release` at d855407 (run 15): SIGNOFF PASS with `--release` on both configurations; tagged `v1.0` on aaf92c7; the own port-clock window at SS is listed open |
 
 ## Targets and results
