@@ -20,8 +20,8 @@ floorplan_inputs    = $(B)/2_scan.odb flow/floorplan.tcl
 pdn_inputs          = $(B)/3_floorplan.odb flow/pdn.tcl
 global_place_inputs = $(B)/4_pdn.odb flow/global_place.tcl $(sort $(wildcard constraints/*.sdc))
 place_inputs        = $(B)/5_1_global_place.odb flow/place.tcl flow/scan_stitch.tcl design.json $(sort $(wildcard constraints/*.sdc))
-cts_inputs          = $(B)/5_place.odb flow/cts.tcl flow/clock_structure.tcl flow/scan_restitch.tcl flow/scan_enable_structure.tcl flow/scan_enable_report.tcl flow/corners.tcl $(sort $(wildcard constraints/*.sdc))
-global_route_inputs = $(B)/6_cts.odb flow/global_route.tcl flow/scan_enable_report.tcl flow/corners.tcl $(sort $(wildcard constraints/*.sdc))
+cts_inputs          = $(B)/5_place.odb flow/cts.tcl flow/clock_structure.tcl flow/clock_balance.tcl flow/scan_restitch.tcl flow/scan_enable_structure.tcl flow/scan_enable_report.tcl flow/corners.tcl $(sort $(wildcard constraints/*.sdc))
+global_route_inputs = $(B)/6_cts.odb flow/global_route.tcl flow/clock_balance.tcl flow/scan_enable_report.tcl flow/corners.tcl $(sort $(wildcard constraints/*.sdc))
 detail_route_inputs = $(B)/7_global_route.odb flow/detail_route.tcl flow/corners.tcl $(sort $(wildcard constraints/*.sdc))
 eco_inputs          = $(B)/8_detail_route.odb flow/eco.tcl flow/eco_route.tcl flow/corners.tcl $(sort $(wildcard constraints/*.sdc))
 finish_inputs       = $(B)/8_eco.odb flow/finish.tcl flow/gds.py flow/corners.tcl $(sort $(wildcard constraints/*.sdc))
@@ -190,11 +190,14 @@ $(B)/views/fakeregfile_32x46.lib: flow/macro_view.py $(PLATFORM_DIR)/lib/NLDM/fa
 
 # Both revisions are built, signed off and checked, each in full, before the
 # target fails on any miss. Each run's printout is kept beside its folder,
-# whose report.json and verdict line go into the hand-off.
+# whose report.json and verdict line go into the hand-off. The folder that
+# holds them is made first: tee opens the printout before signoff makes its
+# folder, and on an empty build/ revision A's printout was otherwise lost.
 SIGNOFF_OUT_A = build/signoff/$(DESIGN)
 SIGNOFF_OUT_B = build/signoff/$(DESIGN)_eco
 
 signoff: $(B)/9_final.gds $(REVISION_B)/9_final.gds $(REVISION_B)/1_synth.v $(B)/views/fakeregfile_32x46.lib
+	mkdir -p $(dir $(SIGNOFF_OUT_A)) $(dir $(SIGNOFF_OUT_B))
 	status=0; \
 	$(MEASURE) $(B)/times.txt signoff_a $(SIGNOFF) run signoff/$(DESIGN).toml -j $(NUM_THREADS) --out $(SIGNOFF_OUT_A) \
 	  2>&1 | tee $(SIGNOFF_OUT_A).log || status=1; \
@@ -207,6 +210,7 @@ signoff: $(B)/9_final.gds $(REVISION_B)/9_final.gds $(REVISION_B)/1_synth.v $(B)
 	exit $$status
 
 signoff-a: $(B)/9_final.gds $(B)/views/fakeregfile_32x46.lib
+	mkdir -p $(dir $(SIGNOFF_OUT_A))
 	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(NUM_THREADS) --out $(SIGNOFF_OUT_A) 2>&1 | tee $(SIGNOFF_OUT_A).log
 
 

@@ -133,11 +133,18 @@ for {set tap 0} {$tap < $clock_tree(taps)} {incr tap} {
     }
   }
 }
+# A gate's registers are grouped tap by tap (gate_grouping tap), or over the
+# whole strip with each group on the tap of its centroid (strip), so that a
+# tap edge leaves no remnant group of one register.
+if {$clock_tree(gate_grouping) ni {tap strip}} {
+  error "unknown clock_tree(gate_grouping) $clock_tree(gate_grouping)"
+}
 foreach gate $gates {
   set gated [[$gate findITerm GCLK] getNet]
   for {set tap 0} {$tap < $clock_tree(taps)} {incr tap} {
     set by_tap($tap) {}
   }
+  set strip {}
   foreach iterm [$gated getITerms] {
     if {[$iterm isInputSignal]} {
       set inst [$iterm getInst]
@@ -146,7 +153,16 @@ foreach gate $gates {
       }
       lassign [$iterm getAvgXY] found x y
       lappend by_tap([tap_of $x]) [list $iterm $x $y]
+      lappend strip [list $iterm $x $y]
     }
+  }
+  if {$clock_tree(gate_grouping) eq "strip"} {
+    foreach group [split_groups $strip $clock_tree(gate_loads) [expr {round($clock_tree(gate_diameter) * $dbu)}]] {
+      if {[llength $group]} {
+        lappend leaves [list [tap_of [lindex [centroid $group] 0]] gate $gate $group]
+      }
+    }
+    continue
   }
   for {set tap 0} {$tap < $clock_tree(taps)} {incr tap} {
     foreach group [split_groups $by_tap($tap) $clock_tree(gate_loads) [expr {round($clock_tree(gate_diameter) * $dbu)}]] {

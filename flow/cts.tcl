@@ -159,93 +159,107 @@ foreach inst [$block getInsts] {
     }
   }
 }
-# A leaf that clocks port registers is judged by them alone, since the port
-# budgets count from the mean arrival and the other registers only need the
-# skew between them.
-set port_clock_pins [dict create]
-foreach pin [port_registers] {
-  dict set port_clock_pins [get_full_name $pin] 1
+# clock_tree(balance) legacy keeps release 1.0's balance below; mean replaces
+# it by that of flow/clock_balance.tcl: every item against the mean of all
+# clock pins, down the levels and back over the branches and leaves.
+if {$clock_tree(balance) ni {legacy mean}} {
+  error "unknown clock_tree(balance) $clock_tree(balance)"
 }
-set sizes $clock_tree(balance_sizes)
-set smallest [dict create]
-set last_step [dict create]
-set all_registers {}
-set port_leaves 0
-foreach level {tap branch leaf} {
-  set below [dict create]
-  set loads [dict create]
-  foreach inst [dict get $levels $level] {
-    set registers [registers_below $inst]
-    set step [expr {max(1, [llength $registers] / $clock_tree(balance_samples))}]
-    set sample {}
-    for {set index 0} {$index < [llength $registers]} {incr index $step} {
-      lappend sample [get_pins [lindex $registers $index]]
-    }
-    if {$level eq "leaf"} {
-      set ports [lmap name $registers {
-        if {![dict exists $port_clock_pins [string map {\\ {}} $name]]} continue
-        get_pins $name
-      }]
-      if {[llength $ports]} {
-        set sample $ports
-        incr port_leaves
-      }
-    }
-    dict set below [$inst getName] $sample
-    dict set loads [$inst getName] [lmap name [load_pins $inst] {get_pins $name}]
-    if {$level eq "tap"} {
-      set all_registers [concat $all_registers $sample]
-    }
+if {$clock_tree(balance) eq "mean"} {
+  source flow/clock_balance.tcl
+  utl::teeFileBegin $design(build)/6_cts.balance.rpt
+  clock_balance placement {tap branch leaf branch leaf}
+  utl::teeFileEnd
+}
+if {$clock_tree(balance) eq "legacy"} {
+  # A leaf that clocks port registers is judged by them alone, since the port
+  # budgets count from the mean arrival and the other registers only need the
+  # skew between them.
+  set port_clock_pins [dict create]
+  foreach pin [port_registers] {
+    dict set port_clock_pins [get_full_name $pin] 1
   }
-  for {set pass 0} {$pass < $clock_tree(balance_passes)} {incr pass} {
-    estimate_parasitics -placement
-    sta::worst_slack_cmd max
-    if {$pass == 0} {
-      set arrivals [lsort -real [lmap pin $all_registers {get_property $pin arrival_max_rise}]]
-      set target [lindex $arrivals [expr {[llength $arrivals] / 2}]]
-    }
-    set changed 0
+  set sizes $clock_tree(balance_sizes)
+  set smallest [dict create]
+  set last_step [dict create]
+  set all_registers {}
+  set port_leaves 0
+  foreach level {tap branch leaf} {
+    set below [dict create]
+    set loads [dict create]
     foreach inst [dict get $levels $level] {
-      set name [$inst getName]
-      set pins [dict get $below $name]
-      set arrival [expr {[tcl::mathop::+ 0.0 {*}[lmap pin $pins {get_property $pin arrival_max_rise}]] / max(1, [llength $pins])}]
-      set slew [tcl::mathfunc::max 0.0 {*}[lmap pin [dict get $loads $name] {pin_slew $pin}]]
-      set size [lsearch -exact $sizes [[$inst getMaster] getName]]
-      if {$size < 0} {
-        error "$name is a [[$inst getMaster] getName], which is not in clock_tree(balance_sizes)"
+      set registers [registers_below $inst]
+      set step [expr {max(1, [llength $registers] / $clock_tree(balance_samples))}]
+      set sample {}
+      for {set index 0} {$index < [llength $registers]} {incr index $step} {
+        lappend sample [get_pins [lindex $registers $index]]
       }
-      if {$slew > $clock_tree(leaf_slew)} {
-        dict set smallest $name [expr {$size + 1}]
-        set step 1
-      } elseif {$arrival > $target + $clock_tree(balance_tolerance)} {
-        set step 1
-      } elseif {$arrival < $target - $clock_tree(balance_tolerance) && (![dict exists $smallest $name] || $size > [dict get $smallest $name])} {
-        set step -1
-      } else {
-        continue
+      if {$level eq "leaf"} {
+        set ports [lmap name $registers {
+          if {![dict exists $port_clock_pins [string map {\\ {}} $name]]} continue
+          get_pins $name
+        }]
+        if {[llength $ports]} {
+          set sample $ports
+          incr port_leaves
+        }
       }
-      # a buffer that turns back has found its size
-      if {[dict exists $last_step $name] && [dict get $last_step $name] == -$step && $slew <= $clock_tree(leaf_slew)} {
-        continue
+      dict set below [$inst getName] $sample
+      dict set loads [$inst getName] [lmap name [load_pins $inst] {get_pins $name}]
+      if {$level eq "tap"} {
+        set all_registers [concat $all_registers $sample]
       }
-      set next [expr {$size + $step}]
-      if {$next < 0 || $next >= [llength $sizes]} {
-        continue
-      }
-      replace_cell [get_cells $name] [lindex $sizes $next]
-      dict set last_step $name $step
-      incr changed
     }
-    puts [format "balance of the %s level, pass %d: median register arrival %.1f ps at SS, %d buffers resized" $level $pass $target $changed]
-    if {$level eq "leaf" && $pass == 0} {
-      puts "leaves judged by their port registers: $port_leaves"
-    }
-    if {!$changed} {
-      break
+    for {set pass 0} {$pass < $clock_tree(balance_passes)} {incr pass} {
+      estimate_parasitics -placement
+      sta::worst_slack_cmd max
+      if {$pass == 0} {
+        set arrivals [lsort -real [lmap pin $all_registers {get_property $pin arrival_max_rise}]]
+        set target [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+      }
+      set changed 0
+      foreach inst [dict get $levels $level] {
+        set name [$inst getName]
+        set pins [dict get $below $name]
+        set arrival [expr {[tcl::mathop::+ 0.0 {*}[lmap pin $pins {get_property $pin arrival_max_rise}]] / max(1, [llength $pins])}]
+        set slew [tcl::mathfunc::max 0.0 {*}[lmap pin [dict get $loads $name] {pin_slew $pin}]]
+        set size [lsearch -exact $sizes [[$inst getMaster] getName]]
+        if {$size < 0} {
+          error "$name is a [[$inst getMaster] getName], which is not in clock_tree(balance_sizes)"
+        }
+        if {$slew > $clock_tree(leaf_slew)} {
+          dict set smallest $name [expr {$size + 1}]
+          set step 1
+        } elseif {$arrival > $target + $clock_tree(balance_tolerance)} {
+          set step 1
+        } elseif {$arrival < $target - $clock_tree(balance_tolerance) && (![dict exists $smallest $name] || $size > [dict get $smallest $name])} {
+          set step -1
+        } else {
+          continue
+        }
+        # a buffer that turns back has found its size
+        if {[dict exists $last_step $name] && [dict get $last_step $name] == -$step && $slew <= $clock_tree(leaf_slew)} {
+          continue
+        }
+        set next [expr {$size + $step}]
+        if {$next < 0 || $next >= [llength $sizes]} {
+          continue
+        }
+        replace_cell [get_cells $name] [lindex $sizes $next]
+        dict set last_step $name $step
+        incr changed
+      }
+      puts [format "balance of the %s level, pass %d: median register arrival %.1f ps at SS, %d buffers resized" $level $pass $target $changed]
+      if {$level eq "leaf" && $pass == 0} {
+        puts "leaves judged by their port registers: $port_leaves"
+      }
+      if {!$changed} {
+        break
+      }
     }
   }
-}
 
+}
 detailed_placement
 
 source flow/scan_enable_structure.tcl
@@ -383,6 +397,17 @@ for {set pass 0} {$pass < 2} {incr pass} {
   if {!$upsized} {
     break
   }
+  detailed_placement
+}
+# The hold repair and the slew upsizing move registers and load branches, so
+# the mean balance runs again over the branches and leaves, and hold is
+# repaired once more after it.
+if {$clock_tree(balance) eq "mean"} {
+  utl::teeFileAppendBegin $design(build)/6_cts.balance.rpt
+  clock_balance placement {branch leaf}
+  utl::teeFileEnd
+  estimate_parasitics -placement
+  repair_timing -hold -hold_margin $clock_tree(hold_margin)
   detailed_placement
 }
 global_connect

@@ -122,6 +122,26 @@ set clock_tree(link_hold_margin) 20
 set clock_tree(link_delay_cells) {HB1xp67_ASAP7_75t_R 14 HB2xp67_ASAP7_75t_R 21 HB3xp67_ASAP7_75t_R 28 HB4xp67_ASAP7_75t_R 36}
 set clock_tree(link_cells_max) 3
 set clock_tree(repair_passes) 100
+# Balance of the core clock structure. legacy is release 1.0's balance
+# (flow/cts.tcl): buffers step towards the median register arrival on
+# placement estimates, port leaves judged by their port registers. mean is
+# flow/clock_balance.tcl: every item judged by all its clock pins against
+# the mean, to convergence, at the clock tree stage and, for the levels in
+# route_balance, again on global-route wires. gate_grouping tap groups a
+# gate's registers tap by tap (release 1.0); strip groups them over the whole
+# strip and gives each group the tap of its centroid, so that no clone is
+# left with one register at a tap edge. An empty gate_sizes keeps clock gates
+# and clones at gate_cell; pad_max 0 adds no pad buffer.
+set clock_tree(balance) legacy
+set clock_tree(gate_grouping) tap
+set clock_tree(route_balance) {}
+set clock_tree(mean_passes) 10
+set clock_tree(route_passes) 4
+set clock_tree(turn_back) 8
+set clock_tree(gate_sizes) {}
+set clock_tree(pad_cell) BUFx2_ASAP7_75t_L
+set clock_tree(pad_threshold) 12
+set clock_tree(pad_max) 0
 
 # scan enable distribution
 set scan_enable(trunk_buffer) BUFx16f_ASAP7_75t_L
