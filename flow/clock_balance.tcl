@@ -195,13 +195,13 @@ proc clock_balance::run_level {mode level all passes} {
       if {$size < 0} {
         error "$name is a [[$inst getMaster] getName], which its size list does not hold"
       }
+      # late items are made faster in the first pass, before early ones slower
       set slew [slew [dict get $loads $name]]
       if {$slew > $clock_tree(leaf_slew)} {
         dict set floor $name [expr {$size + 1}]
         set step 1
       } elseif {$error > $clock_tree(balance_tolerance)} {
         set step 1
-      # late items are made faster in the first pass, before early ones slower
       } elseif {$pass > 0 && $error < -$clock_tree(balance_tolerance)
                 && $size > ([dict exists $floor $name] ? [dict get $floor $name] : 0)} {
         set step -1
