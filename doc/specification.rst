@@ -739,6 +739,13 @@ R, the X2 result registers, the issue, retirement, ``rf_`` request and
 register within 53 ps (5% of the period) of the mean clock arrival at each
 corner, and a gate's delay moves by 10 to 20 ps between corners.
 
+The project's own port-clock check holds the span of the port registers' clock
+arrivals, from the earliest to the latest, to the same 53 ps at SS, TT and FF.
+A span within 53 ps keeps every port register within 53 ps of any mean that
+falls inside it, so the check needs no choice of the reference that the
+budgets count from, although the bound from the mean alone would allow a span
+of up to 106 ps.
+
 Performance
 ===========
 
