@@ -233,7 +233,7 @@ proc clock_balance::run_level {mode level all passes} {
     set spread [expr {[llength $means] ? [tcl::mathfunc::max {*}$means] - [tcl::mathfunc::min {*}$means] : 0.0}]
     puts [format "clock balance of the %s level on %s wires, pass %d: mean %.1f ps at SS, item means spread %.1f ps, %d faster, %d slower" \
       $level [string map {_ -} $mode] $pass $target $spread $up $down]
-    if {!($up + $down)} {
+    if {!($up + $down) && $pass > 0} {
       break
     }
   }
