@@ -55,8 +55,9 @@ proc add_net {name} {
 
 # Groups of at most limit items of {object x y}, as equal as possible and
 # each within a bounding box of half-perimeter diameter, by cutting along the
-# longer side of the bounding box.
-proc split_groups {items limit diameter} {
+# longer side of the bounding box. A group is not cut for its diameter alone
+# where a part would hold fewer than smallest items.
+proc split_groups {items limit diameter {smallest 1}} {
   set count [llength $items]
   if {$count == 0} {
     return {}
@@ -67,7 +68,7 @@ proc split_groups {items limit diameter} {
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
   set groups [expr {($count + $limit - 1) / $limit}]
   if {$groups <= 1} {
-    if {$count == 1 || $width + $height <= $diameter} {
+    if {$count < 2 * $smallest || $width + $height <= $diameter} {
       return [list $items]
     }
     set groups 2
@@ -76,8 +77,8 @@ proc split_groups {items limit diameter} {
   set items [lsort -integer -index $axis $items]
   set first [expr {$groups / 2}]
   set cut [expr {($count * $first) / $groups}]
-  return [concat [split_groups [lrange $items 0 [expr {$cut - 1}]] $limit $diameter] \
-                 [split_groups [lrange $items $cut end] $limit $diameter]]
+  return [concat [split_groups [lrange $items 0 [expr {$cut - 1}]] $limit $diameter $smallest] \
+                 [split_groups [lrange $items $cut end] $limit $diameter $smallest]]
 }
 
 proc centroid {items} {
@@ -157,7 +158,7 @@ foreach gate $gates {
     }
   }
   if {$clock_tree(gate_grouping) eq "strip"} {
-    foreach group [split_groups $strip $clock_tree(gate_loads) [expr {round($clock_tree(gate_diameter) * $dbu)}]] {
+    foreach group [split_groups $strip $clock_tree(gate_loads) [expr {round($clock_tree(gate_diameter) * $dbu)}] $clock_tree(gate_smallest)] {
       if {[llength $group]} {
         lappend leaves [list [tap_of [lindex [centroid $group] 0]] gate $gate $group]
       }

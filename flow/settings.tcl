@@ -128,12 +128,14 @@ set clock_tree(repair_passes) 100
 # flow/clock_balance.tcl: every item judged by all its clock pins against
 # the mean, to convergence, at the clock tree stage and, for the levels in
 # route_balance, again on global-route wires. gate_grouping tap groups a
-# gate's registers tap by tap (release 1.0); strip groups them over the whole
-# strip and gives each group the tap of its centroid, so that no clone is
-# left with one register at a tap edge. An empty gate_sizes keeps clock gates
-# and clones at gate_cell; pad_max 0 adds no pad buffer.
+# gate's registers tap by tap (release 1.0). strip groups them over the whole
+# strip, gives each group the tap of its centroid and cuts no group for its
+# diameter alone into parts of fewer than gate_smallest registers, so that
+# no clone is left with one register. An empty gate_sizes keeps clock gates
+# and clones at gate_cell. pad_max 0 adds no pad buffer.
 set clock_tree(balance) legacy
 set clock_tree(gate_grouping) tap
+set clock_tree(gate_smallest) 1
 set clock_tree(route_balance) {}
 set clock_tree(mean_passes) 10
 set clock_tree(route_passes) 4
