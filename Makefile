@@ -40,7 +40,7 @@ finish_settings       = design kit placement clock_tree routing finish
 
 STAGES = synth scan floorplan pdn global_place place cts global_route detail_route eco finish
 
-.PHONY: all synth scan floorplan pdn global_place place cts global_route detail_route eco finish check-floorplan check-floorplan-bad flow-check image image-routed image-clock clock-report clock-leaf-report hold-report scan-enable-report early views signoff signoff-a handoff clean FORCE
+.PHONY: all synth scan floorplan pdn global_place place cts global_route detail_route eco finish check-floorplan check-floorplan-bad flow-check image image-routed image-clock clock-report clock-leaf-report worst-paths hold-report scan-enable-report early views signoff signoff-a handoff clean FORCE
 
 all: place
 
@@ -161,6 +161,15 @@ $(B)/scan_enable_report.txt: $(B)/7_global_route.odb flow/scan_enable_read.tcl f
 	sed -n '/^scan_en distribution/,$$p' $(B)/scan_enable_report.log > $@
 
 # hold and delay cells by cause
+# five worst setup paths at SS on the final extraction, with the clock skew on
+# each
+worst-paths: $(B)/worst_paths.txt
+
+$(B)/worst_paths.txt: $(B)/9_final.odb flow/worst_paths.tcl
+	$(OPENROAD) flow/worst_paths.tcl 2>&1 | tee $(B)/worst_paths.log
+	sed -n '/^worst setup paths/,$$p' $(B)/worst_paths.log > $@
+	test $$(grep -c '^[1-9]' $@) -ge 5 || { echo "worst-paths: fewer than five paths in $@"; exit 1; }
+
 hold-report: $(B)/hold_report.txt
 
 $(B)/hold_report.txt: $(B)/9_final.odb flow/hold_report.tcl
