@@ -2,8 +2,8 @@
 # clock_balance MODE LEVELS steps the structure's buffers one size a pass
 # towards the mean late arrival at SS of every core clock pin, each judged by
 # all the clock pins below it. On global-route wires each pass's edits are
-# legalized and routed again before the wires are estimated, since a repair
-# that meets parasitics left invalid by them stops with EST-0104.
+# legalized and routed again (incremental global route) before the wires are
+# estimated.
 
 namespace eval clock_balance {
   variable pads 0
@@ -90,8 +90,12 @@ proc clock_balance::mean_arrival {pins} {
   return [expr {$sum / max(1, [llength $pins])}]
 }
 
+# An estimate from global routes leaves the nets that edits marked invalid,
+# and the next repair or insert_buffer then stops with EST-0104. An estimate
+# from placement clears them, so it goes first.
 proc clock_balance::estimate {mode} {
   if {$mode eq "global_routing"} {
+    estimate_parasitics -placement
     estimate_parasitics -global_routing
   } else {
     estimate_parasitics -placement
@@ -100,6 +104,8 @@ proc clock_balance::estimate {mode} {
 }
 
 # edits of a pass
+# insert_buffer routes its own nets on global-route wires, so pads are added
+# before the incremental route that the legalization needs.
 proc clock_balance::begin_edits {mode} {
   if {$mode eq "global_routing"} {
     global_route -start_incremental
@@ -271,7 +277,6 @@ proc clock_balance::pad_leaves {mode all} {
     if {![llength $chosen]} {
       break
     }
-    begin_edits $mode
     foreach inst $chosen {
       set input [input_iterm $inst]
       lassign [$input getAvgXY] found x y
@@ -293,6 +298,7 @@ proc clock_balance::pad_leaves {mode all} {
       incr pads
       incr added_total
     }
+    begin_edits $mode
     end_edits $mode
     puts [format "clock balance pads, round %d: %d pads ahead of leaves and clones over %.0f ps early at their smallest size" \
       $round [llength $chosen] $clock_tree(pad_threshold)]
