@@ -113,20 +113,25 @@ the branch upsizing for slew it balances the branches and leaves once more,
 and hold is repaired again. At the global route stage it balances the levels
 listed in ``route_balance`` on global-route wires. There the edits of each
 pass are legalized and routed incrementally before the wires are estimated
-again, because a repair that meets parasitics left invalid by such edits stops
-with EST-0104. The balance writes its summaries to ``6_cts.balance.rpt`` and
+again. Each estimate from global routes is preceded by one from placement:
+the estimate from global routes leaves the nets that resizing marked invalid,
+and the next ``insert_buffer`` or repair then stops with EST-0104, while the
+estimate from placement clears them. The balance writes its summaries to ``6_cts.balance.rpt`` and
 ``7_global_route.balance.rpt``.
 
 ``gate_grouping`` sets how ``flow/clock_structure.tcl`` groups a gate's
 registers into clones. ``tap`` groups them tap by tap, as in release 1.0.
 ``strip`` groups them over the whole strip and hangs each group on the tap of
 its centroid, so that no clone is left with one register at a tap edge.
+There a group is not cut for its diameter alone into parts of fewer than
+``gate_smallest`` registers.
 
 ==============================  ======================  =====================================
 Setting                         On main                 Sets
 ==============================  ======================  =====================================
 ``clock_tree(balance)``         ``legacy``              the balance, ``legacy`` or ``mean``
 ``clock_tree(gate_grouping)``   ``tap``                 clone grouping, ``tap`` or ``strip``
+``clock_tree(gate_smallest)``   1                       smallest part of a diameter cut
 ``clock_tree(route_balance)``   empty                   levels balanced on global-route wires
 ``clock_tree(mean_passes)``     10                      passes a level at the clock tree stage
 ``clock_tree(route_passes)``    4                       passes a level at the global route
