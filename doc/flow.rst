@@ -95,7 +95,8 @@ follows:
   ``clock_tree(balance_tolerance)`` are made faster. Early items are slowed
   from the second pass on.
 - An item moves at most one size a pass, and the level ends after
-  ``mean_passes`` passes at the clock tree stage or ``route_passes`` at the
+  ``mean_passes`` passes at the clock tree stage or
+  ``routing(clock_balance_passes)`` at the
   global route stage, or sooner when a pass changes nothing.
 - An item whose loads see more slew than ``clock_tree(leaf_slew)`` at SS is
   sized up, and that size becomes its floor.
@@ -111,7 +112,7 @@ At the clock tree stage the mean balance runs over the taps, branches and
 leaves and then over the branches and leaves again. After the hold repair and
 the branch upsizing for slew it balances the branches and leaves once more,
 and hold is repaired again. At the global route stage it balances the levels
-listed in ``route_balance`` on global-route wires. There the edits of each
+listed in ``routing(clock_balance)`` on global-route wires. There the edits of each
 pass are legalized and routed incrementally before the wires are estimated
 again. Each estimate from global routes is preceded by one from placement:
 the estimate from global routes leaves the nets that resizing marked invalid,
@@ -126,26 +127,26 @@ its centroid, so that no clone is left with one register at a tap edge.
 There a group is not cut for its diameter alone into parts of fewer than
 ``gate_smallest`` registers.
 
-==============================  ======================  =====================================
-Setting                         On main                 Sets
-==============================  ======================  =====================================
-``clock_tree(balance)``         ``legacy``              the balance, ``legacy`` or ``mean``
-``clock_tree(gate_grouping)``   ``tap``                 clone grouping, ``tap`` or ``strip``
-``clock_tree(gate_smallest)``   1                       smallest part of a diameter cut
-``clock_tree(route_balance)``   empty                   levels balanced on global-route wires
-``clock_tree(mean_passes)``     10                      passes a level at the clock tree stage
-``clock_tree(route_passes)``    4                       passes a level at the global route
-                                                        stage
-``clock_tree(turn_back)``       8 ps                    error beyond which an item turns
-                                                        back once
-``clock_tree(gate_sizes)``      empty                   sizes of clock gates and clones
-``clock_tree(pad_cell)``        ``BUFx2_ASAP7_75t_L``   pad buffer
-``clock_tree(pad_threshold)``   12 ps                   how early a leaf or clone is padded
-``clock_tree(pad_max)``         0                       rounds of pads
-==============================  ======================  =====================================
+=================================  ======================  =====================================
+Setting                            On main                 Sets
+=================================  ======================  =====================================
+``clock_tree(balance)``            ``legacy``              the balance, ``legacy`` or ``mean``
+``clock_tree(gate_grouping)``      ``tap``                 clone grouping, ``tap`` or ``strip``
+``clock_tree(gate_smallest)``      1                       smallest part of a diameter cut
+``routing(clock_balance)``         empty                   levels balanced on global-route wires
+``clock_tree(mean_passes)``        10                      passes a level at the clock tree stage
+``routing(clock_balance_passes)``  4                       passes a level at the global route
+                                                           stage
+``clock_tree(turn_back)``          8 ps                    error beyond which an item turns
+                                                           back once
+``clock_tree(gate_sizes)``         empty                   sizes of clock gates and clones
+``clock_tree(pad_cell)``           ``BUFx2_ASAP7_75t_L``   pad buffer
+``clock_tree(pad_threshold)``      12 ps                   how early a leaf or clone is padded
+``clock_tree(pad_max)``            0                       rounds of pads
+=================================  ======================  =====================================
 
 On main these settings are off (``legacy``, ``tap``, an empty
-``route_balance`` and ``pad_max`` 0), so main builds release 1.0's figures. No
+``routing(clock_balance)`` and ``pad_max`` 0), so main builds release 1.0's figures. No
 routed run with them on exists yet. The only figures for a balance to the
 mean are those of the trial in the run 16 record, which came from scripts
 outside the flow and stopped at its global route stage with EST-0104.

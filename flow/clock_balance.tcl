@@ -322,11 +322,11 @@ proc clock_balance::gate_leaves {} {
 }
 
 proc clock_balance {mode levels} {
-  global clock_tree
+  global clock_tree routing
   if {$mode ni {placement global_routing}} {
     error "clock_balance: unknown mode $mode"
   }
-  set passes [expr {$mode eq "global_routing" ? $clock_tree(route_passes) : $clock_tree(mean_passes)}]
+  set passes [expr {$mode eq "global_routing" ? $routing(clock_balance_passes) : $clock_tree(mean_passes)}]
   # every register and macro clock pin of the core clock, once
   set all {}
   foreach inst [clock_balance::items tap] {

@@ -15,16 +15,16 @@ foreach {layer adjustment} $placement(layer_adjustment) {
 global_route -verbose -congestion_report_file $design(build)/7_global_route.congestion.rpt
 
 # clock balance on global-route wires
-# The levels in clock_tree(route_balance) are balanced again on the wires of
+# The levels in routing(clock_balance) are balanced again on the wires of
 # the global routes (flow/clock_balance.tcl), which read as extraction does
 # where placement estimates misjudge the trunk and tap wires. The balance
 # routes its own edits again, and the wires are estimated again after it.
-if {[llength $clock_tree(route_balance)]} {
+if {[llength $routing(clock_balance)]} {
   source flow/clock_balance.tcl
   estimate_parasitics -global_routing
   read_sdc $design(sdc)
   utl::teeFileBegin $design(build)/7_global_route.balance.rpt
-  clock_balance global_routing $clock_tree(route_balance)
+  clock_balance global_routing $routing(clock_balance)
   utl::teeFileEnd
 }
 

@@ -126,8 +126,8 @@ set clock_tree(repair_passes) 100
 # (flow/cts.tcl): buffers step towards the median register arrival on
 # placement estimates, port leaves judged by their port registers. mean is
 # flow/clock_balance.tcl: every item judged by all its clock pins against
-# the mean, to convergence, at the clock tree stage and, for the levels in
-# route_balance, again on global-route wires. gate_grouping tap groups a
+# the mean, to convergence, at the clock tree stage (and on global-route
+# wires for the levels in routing(clock_balance)). gate_grouping tap groups a
 # gate's registers tap by tap (release 1.0). strip groups them over the whole
 # strip, gives each group the tap of its centroid and cuts no group for its
 # diameter alone into parts of fewer than gate_smallest registers, so that
@@ -136,9 +136,7 @@ set clock_tree(repair_passes) 100
 set clock_tree(balance) legacy
 set clock_tree(gate_grouping) tap
 set clock_tree(gate_smallest) 1
-set clock_tree(route_balance) {}
 set clock_tree(mean_passes) 10
-set clock_tree(route_passes) 4
 set clock_tree(turn_back) 8
 set clock_tree(gate_sizes) {}
 set clock_tree(pad_cell) BUFx2_ASAP7_75t_L
@@ -166,6 +164,11 @@ set routing(cap_margin) 10
 set routing(repair_passes) 50
 set routing(antenna_iterations) 5
 set routing(end_iteration) 64
+# Levels of the core clock balanced again on global-route wires, and passes a
+# level there. Empty balances nothing: on the first trial the balance there
+# spread the clock pins from 33.6 to 40.1 ps at SS.
+set routing(clock_balance) {}
+set routing(clock_balance_passes) 4
 
 # engineering change
 # The stage reads setup as sign-off does and hold on ports up to 3 ps worse
