@@ -26,6 +26,7 @@ Run    Commit   Stage reached    WNS (ps)  TNS (ps)   Hold      Overflow  DRC   
 14     7f852f4  sign-off         0.0       0.0        +3.3      0         0      8,861      revision B by ECO on run 13
 15     d855407  release          0.0       0.0        +3.3      0         0      8,855      release 1.0 from a clean checkout
 16     aaf92c7  measurement      n/a       n/a        n/a       n/a       n/a    n/a        the core clock by leaf on release 1.0
+17     b55b196  sign-off         0.0       0.0        +3.1      0         0      8,850      the core clock balanced to the mean
 =====  =======  ===============  ========  =========  ========  ========  =====  =========  =====================================
 
 WNS and TNS of runs 03 to 05 are read on global-route parasitics at the end of
@@ -46,4 +47,7 @@ run 14 is revision B on run 13's final database. Run 15 is ``make release``
 from a clean checkout: both revisions from synthesis, read like runs 13 and 14
 with ``--release``; its row gives revision A, and revision B's figures equal
 run 14's. Run 16 measures run 15's final database with ``make
-clock-leaf-report`` and changes nothing.
+clock-leaf-report`` and changes nothing. Run 17 is read like run 13, by the
+full sign-off run on revision A; it is the flow of main at 00ad652 with the
+settings of the mean clock balance turned on (commit b55b196 of a trial
+branch), from the clock tree stage on a placement built by main's flow.
