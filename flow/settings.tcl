@@ -132,16 +132,18 @@ set clock_tree(repair_passes) 100
 # strip, gives each group the tap of its centroid and cuts no group for its
 # diameter alone into parts of fewer than gate_smallest registers, so that
 # no clone is left with one register. An empty gate_sizes keeps clock gates
-# and clones at gate_cell. pad_max 0 adds no pad buffer.
-set clock_tree(balance) legacy
-set clock_tree(gate_grouping) tap
-set clock_tree(gate_smallest) 1
+# and clones at gate_cell. pad_max 0 adds no pad buffer. A BUFx2 pad adds
+# about 30 ps ahead of a one-register clone at SS, so only items more than
+# half that early are padded.
+set clock_tree(balance) mean
+set clock_tree(gate_grouping) strip
+set clock_tree(gate_smallest) 2
 set clock_tree(mean_passes) 10
 set clock_tree(turn_back) 8
-set clock_tree(gate_sizes) {}
+set clock_tree(gate_sizes) {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L}
 set clock_tree(pad_cell) BUFx2_ASAP7_75t_L
-set clock_tree(pad_threshold) 12
-set clock_tree(pad_max) 0
+set clock_tree(pad_threshold) 16
+set clock_tree(pad_max) 2
 
 # scan enable distribution
 set scan_enable(trunk_buffer) BUFx16f_ASAP7_75t_L
@@ -174,8 +176,10 @@ set routing(clock_balance_passes) 4
 # The stage reads setup as sign-off does and hold on ports up to 3 ps worse
 # (one register nearest the mean for three corners, against one a corner).
 # The margins cover the round's new nets, which are estimated until routed:
-# their wires slow the setup paths and only add delay to the hold paths.
-set eco(setup_margin) 10
+# their wires slow the setup paths and only add delay to the hold paths. With
+# the clock balanced to the mean, a 10 ps setup margin ended 0.9 ps below
+# release 1.0's +10.6 ps (run 17).
+set eco(setup_margin) 20
 set eco(hold_margin) 3
 set eco(slew_margin) 5
 set eco(cap_margin) 5
