@@ -130,26 +130,27 @@ There a group is not cut for its diameter alone into parts of fewer than
 =================================  ======================  =====================================
 Setting                            On main                 Sets
 =================================  ======================  =====================================
-``clock_tree(balance)``            ``legacy``              the balance, ``legacy`` or ``mean``
-``clock_tree(gate_grouping)``      ``tap``                 clone grouping, ``tap`` or ``strip``
-``clock_tree(gate_smallest)``      1                       smallest part of a diameter cut
+``clock_tree(balance)``            ``mean``                the balance, ``legacy`` or ``mean``
+``clock_tree(gate_grouping)``      ``strip``               clone grouping, ``tap`` or ``strip``
+``clock_tree(gate_smallest)``      2                       smallest part of a diameter cut
 ``routing(clock_balance)``         empty                   levels balanced on global-route wires
 ``clock_tree(mean_passes)``        10                      passes a level at the clock tree stage
 ``routing(clock_balance_passes)``  4                       passes a level at the global route
                                                            stage
 ``clock_tree(turn_back)``          8 ps                    error beyond which an item turns
                                                            back once
-``clock_tree(gate_sizes)``         empty                   sizes of clock gates and clones
+``clock_tree(gate_sizes)``         ICGx1 to ICGx3 (LVT)    sizes of clock gates and clones
 ``clock_tree(pad_cell)``           ``BUFx2_ASAP7_75t_L``   pad buffer
-``clock_tree(pad_threshold)``      12 ps                   how early a leaf or clone is padded
-``clock_tree(pad_max)``            0                       rounds of pads
+``clock_tree(pad_threshold)``      16 ps                   how early a leaf or clone is padded
+``clock_tree(pad_max)``            2                       rounds of pads
 =================================  ======================  =====================================
 
-On main these settings are off (``legacy``, ``tap``, an empty
-``routing(clock_balance)`` and ``pad_max`` 0), so main builds release 1.0's figures. No
-routed run with them on exists yet. The only figures for a balance to the
-mean are those of the trial in the run 16 record, which came from scripts
-outside the flow and stopped at its global route stage with EST-0104.
+On main the mean balance is on at the clock tree stage and off on
+global-route wires (``routing(clock_balance)`` empty), where it widened the
+spread of the clock pins in its trial (run 17 record). The settings
+``legacy``, ``tap``, 1, empty, 12 ps and 0 rebuild release 1.0's clock
+together with ``eco(setup_margin)`` 10. Run 18 is the routed and signed-off
+result of the settings on main.
 
 ECO stage
 =========

@@ -6,6 +6,20 @@ Release 1.0 of int_issue is recorded by commit aaf92c7, built at commit d855407
 in run 15. The repository holds no tag for it, so the commit identifies it.
 Release 1.1 is not made yet.
 
+Flow of main after release 1.0
+==============================
+
+Since commit d65d987 the flow of main balances the core clock to the mean of
+every clock pin at the clock tree stage, groups each gate's registers over the
+whole strip, sizes clones from ICGx1 to ICGx3, and repairs setup in the ECO
+round to a 20 ps margin. Run 18 built that flow from the clock tree stage on a
+placement of main's flow, and ``signoff run`` (not ``--release``) reads
+SIGNOFF PASS on revision A with setup +20.7 ps at SS, hold +3.1 ps at FF,
+clock skew 40.0 ps, latency 288.8 ps and clock power 5.05 mW. The own
+port-clock check passes at every corner (25.3 ps at SS). Revision B, made again by ``make revision-b-eco`` on run 18's final database with 57 cells (22 of them fill), reads SIGNOFF PASS too, with setup +11.8 ps at SS and hold +3.1 ps at FF, and passes the own checks.
+Release 1.0's figures below are not those of main's flow any more; release
+1.0 stays buildable from its commit.
+
 Release 1.0
 ===========
 

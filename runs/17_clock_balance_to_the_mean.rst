@@ -1,6 +1,6 @@
-===============================================
-Run 17: the core clock balanced to the mean
-===============================================
+=====================================================
+Runs 17 and 18: the core clock balanced to the mean
+=====================================================
 
 Run 17 builds the core clock with the balance of ``flow/clock_balance.tcl``
 and routes it to sign-off. The flow of main at 00ad652 holds that balance
@@ -191,3 +191,96 @@ estimates (+15.3 ps in release 1.0), so its setup repair had less to do.
 Run 17 meets every clock target of release 1.1: skew, port window, latency,
 clock power and slew. It misses the setup bar of +10.6 ps at SS by 0.9 ps, so
 it cannot be released as it stands.
+
+Run 18: the ECO round's setup margin
+====================================
+
+The ECO round sizes cells on the setup paths up to its margin,
+``eco(setup_margin)``, and run 17 showed the routed result about 0.3 ps
+below that margin, as in release 1.0. Run 18 repeats run 17's ECO round and
+finish stage on its detailed route with the margin at 20 ps (commit 4c4e628
+of a trial branch, the settings that main took at d65d987)::
+
+    figures before any round
+      worst setup slack at the slow corner      -0.9 ps
+      worst hold slack at the fast corner        0.8 ps
+      worst clock pin slew at typical           50.2 ps at clk_gate_clone_923/CLK
+    round 1
+      cells added or changed                62
+      nets routed again                     150 of 72192
+      detailed route violations             0
+    figures after round 1
+      worst setup slack at the slow corner      20.7 ps
+      worst hold slack at the fast corner        3.1 ps
+    SIGNOFF PASS int_issue: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+===================================  =========================  =========================  =========================
+Figure (sign-off)                    Release 1.0 (run 15)       Run 17                     Run 18
+===================================  =========================  =========================  =========================
+setup SS / TT / FF (ps)              +10.6 / +262.6 / +310.7    +9.7 / +254.8 / +309.9     +20.7 / +255.9 / +309.9
+hold FF / TT / SS (ps)               +3.3 / +7.8 / +11.7        +3.1 / +8.8 / +14.3        +3.1 / +9.9 / +14.8
+clock latency, skew (ps)             297.5, 72.3                288.8, 40.0                288.8, 40.0
+port registers from the mean (ps)    35.1                       13.3                       13.3
+clock slew at TT (ps)                58.3                       47.4                       47.4
+clock power, power at TT (mW)        4.67, 35.7                 5.05, 36.0                 5.05, 36.0
+placed cells, cell area (um2)        71,345, 8,855              71,074, 8,850              71,074, 8,850
+===================================  =========================  =========================  =========================
+
+The round only resized cells, so the clock, the cell count and the area are
+run 17's. Setup at SS gains 11.0 ps and hold keeps its figures.
+
+The five worst setup paths at SS after run 18's round, read as above:
+
+====  ======  ======  =======  ====  ======================================================================
+Rank  Slack   Launch  Capture  Skew  Path
+====  ======  ======  =======  ====  ======================================================================
+1     +20.7   319.2   260.4    58.8  lane 0 ``for_lane[2].x1_copy[41]`` to lane 2 ``for_lane[2].x1_copy[45]``
+2     +21.0   315.3   260.0    55.3  lane 2 ``x2_select_x2[0]`` to ``for_lane[1].x2_copy[55]``
+3     +21.3   318.1   263.5    54.7  lane 0 ``x2_select_x2[11]`` to ``x2_result[58]``
+4     +21.8   315.3   271.0    44.3  lane 2 ``x2_select_x2[0]`` to ``for_lane[0].x2_copy[55]``
+5     +22.3   315.3   268.9    46.4  lane 2 ``x2_select_x2[0]`` to ``for_lane[1].x2_copy[14]``
+====  ======  ======  =======  ====  ======================================================================
+
+Hold and delay cells by cause after run 18's round are run 17's: 722 hold
+buffers behind input ports, 341 between registers and 914 delay cells on scan
+links. The own checks on run 18's final database pass: scan shift on all
+eight chains (2,694 cycles), four-state reset, SLVT share 0%, and the
+port-clock window at 25.3, 18.4 and 18.7 ps at SS, TT and FF (clock slew 47.4
+ps at TT). The clock by leaf reads 41.2, 31.3 and 30.7 ps of skew at SS, TT
+and FF, mean 311.2 ps at SS.
+
+Revision B on run 18
+====================
+
+Revision B was made again by ``make revision-b-eco`` on run 18's final
+database, then signed off with its own configuration::
+
+    eco_cells: 57 added, 0 moved, 57 in all against a limit of 300
+    eco_frozen: PASS
+    SIGNOFF PASS int_issue_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
+=================================  =========================  =========================
+Figure                             Revision A (run 18)        Revision B on run 18
+=================================  =========================  =========================
+setup at SS (ps)                   +20.7                      +11.8
+hold FF / TT / SS (ps)             +3.1 / +9.9 / +14.8        +3.1 / +7.4 / +14.6
+clock latency, skew (ps)           288.8, 40.0                288.8, 39.9
+clock power, power at TT (mW)      5.05, 36.0                 5.03, 35.5
+accept path at SS (ps)             +218.6                     +119.8
+own port-clock window SS/TT/FF     25.3 / 18.4 / 18.7         25.2 / 18.4 / 18.7
+=================================  =========================  =========================
+
+Release 1.0's revision B read an accept path of +146.6 ps (run 14 record);
+the 100 ps bound holds on both. The own checks on revision B pass: scan shift,
+four-state reset, SLVT share and the port-clock window.
+
+What was not run
+================
+
+Release 1.1 is not made. It needs ``make release`` from a clean checkout
+of main with the build folder empty (220 minutes in run 15), which was not run
+on d65d987. The runs here started at the clock tree stage on a placement of
+main's flow, with the trial settings in their own branches, and were signed
+off without ``--release``. The lock check of sign-off read not applicable in
+these runs for the reason given above. Release 1.0's database was not rebuilt,
+so its four other worst paths have no skew figure.

@@ -27,6 +27,7 @@ Run    Commit   Stage reached    WNS (ps)  TNS (ps)   Hold      Overflow  DRC   
 15     d855407  release          0.0       0.0        +3.3      0         0      8,855      release 1.0 from a clean checkout
 16     aaf92c7  measurement      n/a       n/a        n/a       n/a       n/a    n/a        the core clock by leaf on release 1.0
 17     b55b196  sign-off         0.0       0.0        +3.1      0         0      8,850      the core clock balanced to the mean
+18     4c4e628  sign-off         0.0       0.0        +3.1      0         0      8,850      run 17 with the ECO round's 20 ps margin
 =====  =======  ===============  ========  =========  ========  ========  =====  =========  =====================================
 
 WNS and TNS of runs 03 to 05 are read on global-route parasitics at the end of
@@ -51,3 +52,6 @@ clock-leaf-report`` and changes nothing. Run 17 is read like run 13, by the
 full sign-off run on revision A; it is the flow of main at 00ad652 with the
 settings of the mean clock balance turned on (commit b55b196 of a trial
 branch), from the clock tree stage on a placement built by main's flow.
+Run 18 is run 17's ECO round and finish stage again with the ECO round's
+setup margin at 20 ps (commit 4c4e628 of a trial branch), whose settings
+main took at d65d987.
