@@ -152,7 +152,10 @@ scan shift, reset, SLVT share       pass, pass, 0%           pass, pass, 0%
 
 The clock power rose by 8.1%, within the 10% allowed, mostly from leaf buffers
 sized up to reach the mean (32 at BUFx16f) and clones at ICGx2 and ICGx3 (391
-and 222 of 961). The latency fell by 8.7 ps.
+and 222 of 961). The 16 pad buffers take 30 uW at TT in OpenROAD's
+``report_power`` on run 18's extraction with the default switching activity,
+0.6% of the clock group's 5.44 mW in the same report (sign-off's 5.05 mW uses
+the workload's activity). The latency fell by 8.7 ps.
 
 Hold and delay cells by cause (``make hold-report``):
 
