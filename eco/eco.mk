@@ -64,7 +64,7 @@ revision-b-bench: $(REVISION_B)/design.json
 revision_b_stages          = eco finish
 revision_b_eco_inputs      = $(B)/9_final.odb flow/eco_revision_b.tcl flow/eco_patch.tcl flow/eco_route.tcl flow/corners.tcl \
                              $(sort $(wildcard constraints/*.sdc))
-revision_b_finish_inputs   = $(REVISION_B)/8_eco.odb flow/finish.tcl flow/gds.py flow/corners.tcl \
+revision_b_finish_inputs   = $(REVISION_B)/8_eco.odb flow/finish.tcl flow/taps.tcl flow/gds.py flow/corners.tcl \
                              $(sort $(wildcard constraints/*.sdc))
 revision_b_eco_settings    = design kit placement clock_tree routing finish eco revision_b
 revision_b_finish_settings = design kit placement clock_tree routing finish
@@ -146,7 +146,7 @@ REVISION_B_METAL      = $(dir $(B))$(DESIGN)_b_metal
 metal_stages          = eco finish
 metal_eco_inputs      = $(B)/9_final.odb $(B)/9_final.spef flow/eco_spares.tcl flow/eco_spares_route.tcl flow/eco_spares_check.tcl flow/spare_map.tcl flow/eco_patch.tcl flow/wire_hold.tcl \
                         flow/eco_route.tcl flow/corners.tcl $(sort $(wildcard constraints/*.sdc))
-metal_finish_inputs   = $(REVISION_B_METAL)/8_eco.odb flow/finish.tcl flow/gds.py flow/corners.tcl \
+metal_finish_inputs   = $(REVISION_B_METAL)/8_eco.odb flow/finish.tcl flow/taps.tcl flow/gds.py flow/corners.tcl \
                         $(sort $(wildcard constraints/*.sdc))
 metal_eco_settings    = design kit placement clock_tree routing finish eco revision_b spares metal
 metal_finish_settings = design kit placement clock_tree routing finish

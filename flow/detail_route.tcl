@@ -1,4 +1,5 @@
 source flow/settings.tcl
+source flow/taps.tcl
 
 read_db $design(build)/7_global_route.odb
 set block [ord::get_db_block]
@@ -10,7 +11,9 @@ read_sdc $design(sdc)
 # fill
 # Filler and decap cells go in ahead of the router, so that its own checks
 # count their rails and outlines.
+taps_free_remove $block
 filler_placement $finish(fill_cells)
+taps_free_create $block
 global_connect
 check_placement -verbose
 

@@ -1,4 +1,5 @@
 source flow/settings.tcl
+source flow/taps.tcl
 if {[info exists ::env(ECO_SETTINGS)]} {
   source $::env(ECO_SETTINGS)
 }
@@ -189,6 +190,7 @@ while {$repair && $round < $eco(rounds)} {
   # cloning.
   repair_timing -setup -setup_margin $eco(setup_margin) -max_passes $routing(repair_passes) -skip_buffering -skip_buffer_removal
   repair_timing -hold -hold_margin $eco(hold_margin)
+  taps_check $block "ECO round $round repairs"
 
   # legalization
   # Every cell that the round left alone is locked, so that only new and
@@ -244,7 +246,9 @@ while {$repair && $round < $eco(rounds)} {
   # Filler and decap cells go back ahead of the detailed route, as in the
   # routing stage, so that the router checks against them. global_connect
   # also ties the new cells' supply pins, which the repair leaves open.
+  taps_free_remove $block
   filler_placement $finish(fill_cells)
+  taps_free_create $block
   global_connect
   check_placement -verbose
 

@@ -93,7 +93,7 @@ set placement(layer_adjustment) {M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.1 M7 0.1}
 # those cells, and the head side holds margin times as many. Groups stand
 # every grid_pitch um in grid_rows rows, none over a macro or within
 # channel_clearance um of one.
-set spares(enable) 0
+set spares(enable) 1
 set spares(group) {INVx1_ASAP7_75t_L 2 NAND2x1_ASAP7_75t_L 2 NOR2x1_ASAP7_75t_L 2 XOR2x1_ASAP7_75t_L 2
                    AOI22x1_ASAP7_75t_L 1 OAI21x1_ASAP7_75t_L 1 AO21x1_ASAP7_75t_L 1 BUFx2_ASAP7_75t_L 1
                    SDFHx1_ASAP7_75t_L 1}
@@ -109,6 +109,18 @@ set spares(channel_clearance) 2.4
 set spares(accept_depth) 3
 set spares(max_share) 0.02
 set spares(prefix) spare_
+
+# tap buffers
+# One tap on each register output that the metal-only change reads. BUFx4
+# has BUFx2's input load (0.53 fF, about 4 ps on the register at about 8 ps
+# per fF) and drives the three compare groups about 20 ps faster. Its
+# output side keeps tap_free_sites sites free: with one, a clock buffer's
+# input pin could stand 0.093 um from the tap's output pin.
+set spares(tap_cell) BUFx4_ASAP7_75t_L
+set spares(tap_registers) {u_reorder_buffer.rob_head[0] u_reorder_buffer.rob_head[1] u_reorder_buffer.rob_head[2]
+                           u_reorder_buffer.rob_head[3] u_reorder_buffer.rob_head[4] u_reorder_buffer.rob_head[5]
+                           u_reorder_buffer.rob_head[6]}
+set spares(tap_free_sites) 2
 
 # metal-only change on the spares
 # A compare source whose register output has less setup slack than tap_slack

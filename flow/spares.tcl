@@ -287,6 +287,28 @@ foreach target $targets {
   lappend placed [list $name $kind $point [llength $cells] $width]
 }
 
+# tap buffers
+# The compare of a metal-only change reads each reorder head bit from a tap
+# on its register's output (output open), never from the register itself.
+# The tap starts on the register's place, and the placement stage puts it
+# against the register (flow/taps.tcl).
+set taps {}
+foreach name $spares(tap_registers) {
+  set register [register $name]
+  regsub {^.*\.} $name "" short
+  set tap [odb::dbInst_create $block [master $spares(tap_cell)] $spares(prefix)tap_[string map {[ _ ] ""} $short]]
+  [$tap findITerm A] connect [[$register findITerm QN] getNet]
+  odb::dbStringProperty_create $tap tap_register [$register getName]
+  set box [$register getBBox]
+  $tap setOrient [$register getOrient]
+  $tap setLocation [$box xMax] [$box yMin]
+  $tap setPlacementStatus PLACED
+  set area [expr {$area + [[$tap getMaster] getWidth] * double([[$tap getMaster] getHeight])}]
+  lappend untouched $tap
+  lappend spare_cells $tap
+  lappend taps $tap
+}
+
 # global_connect skips dont_touch instances, so the supplies are connected first.
 global_connect
 foreach inst $untouched {
@@ -332,12 +354,16 @@ foreach {type count} $spares(patch) {
   }
   puts $channel [format "  %-22s patch %3d need %3d head side %3d" $type $count [expr {int(ceil($count * $spares(margin)))}] $held]
 }
+puts $channel "tap buffers ([llength $taps], $spares(tap_cell)):"
+foreach tap $taps {
+  puts $channel "  [$tap getName] on [[[$tap findITerm A] getNet] getName]"
+}
 puts $channel "spare cells by type:"
 dict for {type count} $by_type {
   puts $channel [format "  %-22s %4d" $type $count]
 }
-puts $channel [format "groups %d, spare cells %d and %d ties, area %.2f um2, %.2f%% of the other standard cells (%.1f um2)" \
-  [llength $placed] [tcl::mathop::+ {*}[dict values $by_type]] [llength $placed] [expr {$area / $dbu / $dbu}] \
+puts $channel [format "groups %d, spare cells %d, %d taps and %d ties, area %.2f um2, %.2f%% of the other standard cells (%.1f um2)" \
+  [llength $placed] [tcl::mathop::+ {*}[dict values $by_type]] [llength $taps] [llength $placed] [expr {$area / $dbu / $dbu}] \
   [expr {100 * $share}] [expr {$logic_area / $dbu / $dbu}]]
 close $channel
 puts [exec cat $report]
