@@ -3,6 +3,19 @@ set final $::env(CHECK_DATABASE)
 # With CHECK_SIGNAL_WIRES set to 1 (the metal-only form), the wires of every
 # other net whose pins are the same in both databases are compared too.
 set signal_wires [expr {[info exists ::env(CHECK_SIGNAL_WIRES)] && $::env(CHECK_SIGNAL_WIRES) eq "1"}]
+# CHECK_RELEASED names a file of the signal nets that the metal-only route
+# released: their wires are listed, not compared, and a released clock or
+# supply net fails.
+set released {}
+if {[info exists ::env(CHECK_RELEASED)] && $::env(CHECK_RELEASED) ne ""} {
+  if {![file readable $::env(CHECK_RELEASED)]} {
+    puts "eco_frozen: FAIL no list of released nets $::env(CHECK_RELEASED)"
+    exit 1
+  }
+  set stream [open $::env(CHECK_RELEASED)]
+  set released [lmap line [split [string trim [read $stream]] \n] {expr {$line eq "" ? [continue] : $line}}]
+  close $stream
+}
 foreach file [list $start $final] {
   if {![file readable $file]} {
     puts "eco_frozen: FAIL no database $file"
@@ -226,10 +239,20 @@ if {[llength $changed]} {
 set signal_compared 0
 set signal_touched 0
 set signal_shapes 0
+foreach name $released {
+  if {[dict exists $start_clock_nets $name]} {
+    lappend misses "clock net $name is released"
+  } elseif {![dict exists $start_signal_nets $name]} {
+    lappend misses "released net $name is no signal net of the start"
+  }
+}
 if {$signal_wires} {
   set moved {}
   dict for {name state} $start_signal_nets {
     lassign $state pins shapes
+    if {[lsearch -exact $released $name] >= 0} {
+      continue
+    }
     if {![dict exists $final_signal_nets $name] || [lindex [dict get $final_signal_nets $name] 0] ne $pins} {
       incr signal_touched
       continue
@@ -267,6 +290,7 @@ if {!$start_clock_shapes} {
 puts "eco_frozen: [dict size $start_macros] macros, [dict size $start_wires] supply shapes, [dict size $start_clock_nets] clock nets and $start_clock_shapes clock shapes of $start compared with $final"
 if {$signal_wires} {
   puts "eco_frozen: $signal_compared other nets with their pins kept and $signal_shapes shapes compared, $signal_touched nets with changed pins not compared"
+  puts "eco_frozen: [llength $released] released nets not compared: [join $released {, }]"
 }
 foreach miss $misses {
   puts "eco_frozen: FAIL $miss"

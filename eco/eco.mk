@@ -40,8 +40,15 @@ $(REVISION_B)/design.json: $(REVISION_B)/sources.inputs
 
 # synthesis
 # flow/synth.tcl reads design.json and flow/settings.tcl from the folder that it
-# runs in, so it runs in a folder of its own with absolute source paths.
-$(REVISION_B)/1_synth.v: $(REVISION_B)/design.json flow/synth.tcl flow/settings.tcl flow/config.mk
+# runs in, so it runs in a folder of its own with absolute source paths. The
+# stamp follows the content of the sources, the script and the settings that
+# synthesis reads, as the main flow's stamps do.
+$(REVISION_B)/synth.inputs: $(REVISION_B)/design.json FORCE
+	@{ echo 'source flow/settings.tcl; foreach group {$(synth_settings)} { foreach key [lsort [array names $$group]] { puts "$$group\($$key\) [set $${group}($$key)]" } }' | tclsh; \
+	   sha256sum $(REVISION_B)/design.json $$(jq -r '.files[]' $(REVISION_B)/design.json) flow/synth.tcl; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "revision B synthesis: inputs changed"; fi
+
+$(REVISION_B)/1_synth.v: $(REVISION_B)/synth.inputs
 	mkdir -p $(REVISION_B)/synthesis
 	jq --arg root $(CURDIR)/ '.files |= map(if startswith("/") then . else $$root + . end)' \
 	  $(REVISION_B)/design.json > $(REVISION_B)/synthesis/design.json
@@ -163,20 +170,19 @@ $(metal_stages:%=$(REVISION_B_METAL)/%.inputs): $(REVISION_B_METAL)/%.inputs: fl
 	   sha256sum $(metal_$*_inputs); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "revision B metal-only $*: inputs changed"; fi
 
-# The mapping, each route and each check run in sessions of their own: a
-# route reads a DEF (the mapped change's, then the check's after a miss), and
-# the check reads the routed database with every wire in place. The loop ends
-# when the check writes 8_eco.odb; the check stops it after metal(drc_rounds).
+# Each round maps the change, routes it and checks the route, each in a
+# session of its own: the route reads the mapped change's DEF, and the check
+# reads the routed database with every wire in place. The loop ends when the
+# check writes 8_eco.odb, and the check stops it after metal(rounds).
 $(REVISION_B_METAL)/8_eco.odb: $(REVISION_B_METAL)/eco.inputs
-	REVISION_B=$(REVISION_B_METAL) $(MEASURE) $(REVISION_B_METAL)/times.txt eco_map $(OPENROAD) flow/eco_spares.tcl 2>&1 \
-	  | tee $(REVISION_B_METAL)/8_eco_map.log
 	round=0; while :; do \
+	  METAL_ROUND=$$round REVISION_B=$(REVISION_B_METAL) $(MEASURE) $(REVISION_B_METAL)/times.txt eco_map_$$round \
+	    $(OPENROAD) flow/eco_spares.tcl 2>&1 | tee $(REVISION_B_METAL)/8_eco_map_$$round.log; \
 	  METAL_ROUND=$$round REVISION_B=$(REVISION_B_METAL) $(MEASURE) $(REVISION_B_METAL)/times.txt eco_route_$$round \
 	    $(OPENROAD_ROUTE) flow/eco_spares_route.tcl 2>&1 | tee $(REVISION_B_METAL)/8_eco_route_$$round.log; \
 	  METAL_ROUND=$$round REVISION_B=$(REVISION_B_METAL) $(MEASURE) $(REVISION_B_METAL)/times.txt eco_check_$$round \
 	    $(OPENROAD) flow/eco_spares_check.tcl 2>&1 | tee $(REVISION_B_METAL)/8_eco_check_$$round.log; \
 	  if test -f $@; then break; fi; \
-	  test -f $(REVISION_B_METAL)/8_eco.round.def; \
 	  round=$$((round + 1)); \
 	done
 
@@ -214,11 +220,13 @@ check-eco-metal:
 	status=0; \
 	tclsh checks/eco_cells.tcl $(REVISION_B_METAL)/8_eco.cells 0 $(ECO_MACROS) || status=1; \
 	CHECK_START=$(B)/9_final.odb CHECK_DATABASE=$(REVISION_B_METAL)/9_final.odb CHECK_SIGNAL_WIRES=1 \
+	  CHECK_RELEASED=$(REVISION_B_METAL)/8_eco.released \
 	  $(OPENROAD) checks/eco_frozen.tcl 2>&1 | tee $(REVISION_B_METAL)/eco_frozen.log || status=1; \
 	exit $$status
 
 # The same comparison on a copy of revision B with one wire of a net whose
-# pins the change kept moved by 0.036 um must fail.
+# pins the change kept moved by 0.036 um must fail, and so must the route's
+# list of released nets with a clock net added.
 check-eco-metal-bad:
 	mkdir -p $(REVISION_B_METAL)/tests
 	CHECK_DATABASE=$(REVISION_B_METAL)/9_final.odb CHECK_OUTPUT_MACRO=$(REVISION_B_METAL)/tests/eco_frozen_macro.odb \
@@ -231,3 +239,10 @@ check-eco-metal-bad:
 	  echo "eco_frozen passed the signal wire fault"; exit 1; fi
 	$(call expect_lines,tests/cases/eco_frozen_signal.expected,$(REVISION_B_METAL)/tests/eco_frozen_signal.log,eco_frozen signal)
 	echo "eco_frozen rejected a moved wire of a net that the change does not touch"
+	{ cat $(REVISION_B_METAL)/8_eco.released; echo cfg_clk; } > $(REVISION_B_METAL)/tests/released_clock.txt
+	if CHECK_START=$(B)/9_final.odb CHECK_DATABASE=$(REVISION_B_METAL)/9_final.odb CHECK_SIGNAL_WIRES=1 \
+	   CHECK_RELEASED=$(REVISION_B_METAL)/tests/released_clock.txt \
+	   $(OPENROAD) checks/eco_frozen.tcl > $(REVISION_B_METAL)/tests/eco_frozen_released.log 2>&1; then \
+	  echo "eco_frozen passed a released clock net"; exit 1; fi
+	$(call expect_lines,tests/cases/eco_frozen_released.expected,$(REVISION_B_METAL)/tests/eco_frozen_released.log,eco_frozen released)
+	echo "eco_frozen rejected a released clock net"

@@ -3,14 +3,13 @@ source flow/eco_route.tcl
 source flow/wire_hold.tcl
 
 # one route of the metal-only revision B
-# The route reads a DEF, since on a database read from an .odb the router
-# crashed writing its access points back (signal 11 in
-# dbITerm::setAccessPoint) after it had routed clean: the mapped change's DEF
-# in round 0, and the DEF that flow/eco_spares_check.tcl writes after a miss
-# in the later rounds. It writes 8_eco.routed.odb for that check.
+# The route reads the mapped change's DEF, since on a database read from an
+# .odb the router crashed writing its access points back (signal 11 in
+# dbITerm::setAccessPoint) after it had routed clean. It writes
+# 8_eco.routed.odb for flow/eco_spares_check.tcl.
 set output $::env(REVISION_B)
 set round $::env(METAL_ROUND)
-set input [expr {$round == 0 ? "$output/8_eco.mapped.def" : "$output/8_eco.round.def"}]
+set input $output/8_eco.mapped.def
 read_lef $kit(tech_lef)
 foreach lef $kit(cell_lefs) {
   read_lef $lef
@@ -52,7 +51,7 @@ set route_start [clock seconds]
 utl::teeFileBegin $output/8_eco.route_$round.log
 detailed_route \
   -output_drc $drc_report \
-  -droute_end_iter $routing(end_iteration) \
+  -droute_end_iter $metal(end_iteration) \
   -drc_report_iter_step 1 \
   -verbose 1
 utl::teeFileEnd
@@ -71,8 +70,12 @@ if {[dict size [changed_cells $cells_before $cells_final]] || [dict size $cells_
   error "the route added, removed, moved or resized a cell"
 }
 set channel [open $output/8_eco.rounds.txt a]
-puts $channel [format "round %d: %d nets held as special wires (clock %d), %d nets routed in %.1f min, %d router violations, %d nets left without wires" \
-  $round [llength $held] $held_clock [llength $routed] $route_minutes $violations [llength $unrouted]]
+set released 0
+if {[file exists $output/8_eco.released]} {
+  set released [llength [split [string trim [exec cat $output/8_eco.released]] \n]]
+}
+puts $channel [format "round %d: %d nets held as special wires (clock %d), %d nets routed (%d of them released) in %.1f min, %d router violations, %d nets left without wires" \
+  $round [llength $held] $held_clock [llength $routed] $released $route_minutes $violations [llength $unrouted]]
 close $channel
 if {[llength $unrouted]} {
   write_db $output/8_eco.failed.odb

@@ -61,7 +61,7 @@ proc scan_sinks {net} {
     set pin [[$iterm getMTerm] getName]
     if {$pin eq "SI" || ($pin eq "D" && [string match DLL* [[$inst getMaster] getName]])} {
       lappend found $iterm
-    } elseif {[buffer_like $inst]} {
+    } elseif {[buffer_like $inst] && [[$inst findITerm Y] getNet] ne "NULL"} {
       set found [concat $found [scan_sinks [[$inst findITerm Y] getNet]]]
     }
   }

@@ -123,15 +123,21 @@ set spares(tap_registers) {u_reorder_buffer.rob_head[0] u_reorder_buffer.rob_hea
 set spares(tap_free_sites) 2
 
 # metal-only change on the spares
-# A compare source whose register output has less setup slack than tap_slack
-# (ps, at SS) in revision A feeds the change's XORs from a buffered copy
-# (flow/spare_map.tcl). A touched net in a miss of the router's check with
-# every wire in place is routed again around a blockage of the miss's box
-# widened by block_margin um, in up to drc_rounds more rounds
-# (flow/eco_spares_check.tcl).
+# A compare source without a tap whose register output has less setup slack
+# than tap_slack (ps, at SS) feeds the change's XORs from a buffered copy
+# (flow/spare_map.tcl). The route runs in at most rounds rounds, each with
+# end_iteration router passes. A miss of the router's check on a touched
+# net maps its spare end to another spare, releases the untouched signal
+# net on its other side (at most release_limit a round), or blocks the
+# access point at a fixed pin, widened by block_margin um
+# (flow/eco_spares_check.tcl). The spare trial times each of
+# tap_trial_cells on the taps.
 set metal(tap_slack) 60
 set metal(block_margin) 0.04
-set metal(drc_rounds) 4
+set metal(rounds) 3
+set metal(end_iteration) 12
+set metal(release_limit) 12
+set metal(tap_trial_cells) {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L}
 
 # clock tree
 set clock_tree(corners) {slow fast}

@@ -42,6 +42,16 @@ if {![dict size $free_spares]} {
   error "no free spare cell in the database"
 }
 
+# spares that an earlier route round gave up (flow/eco_spares_check.tcl)
+if {![info exists spare_exclude]} {
+  set spare_exclude {}
+}
+foreach type [dict keys $free_spares] {
+  dict set free_spares $type [lmap inst [dict get $free_spares $type] {
+    expr {[$inst getName] in $spare_exclude ? [continue] : $inst}
+  }]
+}
+
 proc point_of {object} {
   if {[string match *dbNet* $object]} {
     set driver [$object getFirstOutput]
@@ -126,17 +136,14 @@ proc spare_true_value {net} {
   return [spare_gate [string map {\\ "" [ _ ] "" . _} [$net getName]]_true INVx1_ASAP7_75t_L [list A $net]]
 }
 
-# compare sources that keep their registers' load
-# Each reorder head bit feeds three XORs, one in each slot's compare group,
-# over wires of up to 20 um, and the scan flop's QN is a weak driver: with
-# the XORs on the register outputs, rob_head[2] fell from +26.2 to +0.9 ps of
-# setup slack at SS and rob_head[3] from +50.5 to +5.1 ps (run 22). A compare
-# source whose register output has under metal(tap_slack) ps of setup
-# slack therefore feeds its XORs from the copy that a non-inverting buffer on
-# that output drives, the one with the most slack (a tie goes to the buffer),
-# and the register's own paths keep their load. Slack is read from the
+# compare sources
+# A register output that carries a tap (flow/taps.tcl) feeds its XORs from
+# the tap's output, and the register keeps its own load: three XORs on the
+# register's QN cost rob_head[2] 25 ps at SS (run 22). Any other source with
+# under metal(tap_slack) ps of setup slack is read from the buffered copy
+# with the most slack (a tie goes to the buffer). Slack is read from the
 # session's timing before any spare is connected; compare_taps lists each
-# source taken from a copy.
+# source not taken from its register.
 proc driver_slack {net} {
   set pins [get_pins -quiet -of_objects [get_nets -quiet [$net getName]] -filter "direction==output"]
   if {[llength $pins] != 1} {
@@ -148,8 +155,33 @@ proc driver_slack {net} {
   }
   return $slack
 }
+proc tap_of {net} {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [odb::dbStringProperty_find $inst tap_register] ne "NULL"} {
+      return $inst
+    }
+  }
+  return ""
+}
 proc compare_source {net} {
-  global metal
+  global metal block spare_map spare_nets
+  set tap [tap_of $net]
+  if {$tap ne ""} {
+    set output [[$tap findITerm Y] getNet]
+    if {$output eq "NULL"} {
+      $tap setDoNotTouch 0
+      set name eco_[string map {spare_ ""} [$tap getName]]
+      if {[$block findNet $name] ne "NULL"} {
+        error "net $name is taken"
+      }
+      set output [odb::dbNet_create $block $name]
+      [$tap findITerm Y] connect $output
+      lappend spare_map [list [string map {eco_ ""} $name] [[$tap getMaster] getName] [$tap getName] 0.0]
+      lappend spare_nets $output
+    }
+    return $output
+  }
   set best $net
   set best_slack [driver_slack $net]
   if {$best_slack >= $metal(tap_slack)} {

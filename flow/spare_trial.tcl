@@ -1,5 +1,6 @@
 source flow/settings.tcl
 source flow/eco_route.tcl
+source flow/taps.tcl
 
 # revision B mapped onto the placed spares of revision A's global-route
 # database, and timed with both revisions' wires estimated alike
@@ -59,6 +60,26 @@ set accept_b [get_pins [lmap inst $accept_cells {string cat [$inst getName] /Y}]
 measure b placement $accept_b
 measure b global_routing $accept_b
 
+# tap sizes
+# Every tap takes each candidate size in turn on the same global routes, for
+# the accept path and the tapped registers' own setup slack.
+set tap_sizes {}
+set taps [dict keys [tap_pairs $block]]
+foreach cell $metal(tap_trial_cells) {
+  foreach tap $taps {
+    replace_cell [get_cells [$tap getName]] $cell
+  }
+  estimate_parasitics -global_routing
+  set register_slack [tcl::mathfunc::min {*}[lmap tap $taps {
+    driver_slack [[$tap findITerm A] getNet]
+  }]]
+  lappend tap_sizes [list $cell [worst_through $accept_b] [worst max slow] $register_slack]
+}
+foreach tap $taps {
+  replace_cell [get_cells [$tap getName]] $spares(tap_cell)
+}
+estimate_parasitics -global_routing
+
 set channel [open $design(build)/7_spare_trial.map w]
 foreach entry $spare_map {
   lassign $entry name type spare distance
@@ -84,6 +105,13 @@ foreach {label key} {"accept path, setup at SS" accept "worst setup at SS" setup
   puts [format "%-34s %10.1f %10.1f %10.1f %10.1f" $label [dict get $figures a,placement $key] [dict get $figures b,placement $key] \
     [dict get $figures a,global_routing $key] [dict get $figures b,global_routing $key]]
 }
+puts ""
+puts "tap sizes on global-route parasitics (revision B; setup at SS, ps)"
+puts [format "%-22s %10s %10s %16s" cell accept worst "tapped registers"]
+foreach entry $tap_sizes {
+  puts [format "%-22s %10.1f %10.1f %16.1f" {*}$entry]
+}
+puts "built with $spares(tap_cell)"
 puts ""
 puts "accept path of revision B, global-route parasitics"
 report_checks -path_delay max -through $accept_b -corner slow -format full_clock_expanded -fields {slew cap fanout} -digits 1
