@@ -180,62 +180,100 @@ the finish stage, and ``BUILD_DIR`` names the folder of both.
 Revision B
 ==========
 
-Revision B is built from revision A's final database. ``make revision-b-eco``
-runs ``flow/eco_revision_b.tcl``, which finds the three-entry compare by its
-function, adds the accept term in free sites beside it and routes the changed
-nets by one incremental global and detailed route of the whole die, with the
-procedures that the ECO stage uses (``flow/eco_route.tcl``). The stage needs
-about 25 GB. Its checkpoint, ``8_eco.odb``, and its list of added and moved
-cells, ``8_eco.cells``, are written to ``build/int_issue_b/``, where the
-finish stage then writes the views and the GDS.
+Revision B is made from revision A's final database as a metal-only change
+on the spare cells (``make revision-b-metal``, configuration
+``signoff/int_issue_eco.toml``, folder ``build/int_issue_b/``). The placement
+form of ``make revision-b-eco`` stays buildable for a change that outgrows the
+spares, with its own configuration (``signoff/int_issue_eco_placed.toml``) and
+folder (``build/int_issue_b_placed/``). Both take revision B's resynthesized
+netlist from ``make revision-b-synth``, whose stamp follows the content of the
+patched sources, ``flow/synth.tcl`` and the synthesis settings.
 
-``make revision-b-accept`` reports the accept path of both revisions at SS on
-their final extraction. ``make check-eco-cells`` holds the cell list to 300
-and compares the macros, the supply wires and the clock wires of both final
-databases.
-
-Spare cells and the metal-only revision B
------------------------------------------
+Spare cells and taps
+--------------------
 
 With ``spares(enable)`` set, the spare stage adds the spare groups of *int_issue
-specification*, *Spare cells* to the global placement, and the placement stage
-legalizes them with the rest. Its report, ``5_2_spares.rpt``, lists the groups,
-the head side's count against the patch and the share of the standard-cell
-area. Spare flops are stitched into the chains by the placement stage and hung
-on the nearest buffer leaf by the clock structure. The scan restitch of the
-clock tree stage keeps ``dont_touch`` buffers, whose outputs are open.
+specification*, *Spare cells* to the global placement, and one tap buffer
+(``spares(tap_cell)``) on the output of each register in
+``spares(tap_registers)``, the reorder head bits. A tap's output is open and
+the tap is ``dont_touch``. Its register's instance name and the box of the free
+sites on its output side are kept as properties of the tap
+(``flow/taps.tcl``). The placement stage, after legalization, and the global
+route stage, after its repairs, stand each tap against its register's output
+side in the same row and orientation and keep ``spares(tap_free_sites)`` sites
+beyond its output free by a placement blockage. The pairs are placed one at a
+time and held while the rest is legalized around them. Each repair from the
+placement stage to the ECO stage is followed by a check that every tap still
+reads its register's own output, and a tap behind a repair buffer stops the
+stage. The blockages are lifted for fill, so the free sites hold fill only.
+The report ``5_2_spares.rpt`` lists the groups, the taps, the head side's
+count against the patch and the share of the standard-cell area, taps
+included. Spare flops are stitched into the chains by the placement stage and
+hung on the nearest buffer leaf by the clock structure.
 
-``make spare-trial`` maps revision B onto the spares of the global-route
-database (``flow/spare_map.tcl``) and times both revisions there on placement
-and global-route estimates, setup at SS and hold at FF and SS
-(``7_spare_trial.rpt``). ``make revision-b-metal`` makes revision B as a
-metal-only change on revision A's final database into
-``build/int_issue_b_metal/``. The mapping (``flow/eco_spares.tcl``) takes the
-nearest free spares; a compare source whose register output has under
-``metal(tap_slack)`` of setup slack at SS feeds its XORs from the buffered
-copy of that output with the most slack. It writes the mapped change as a
-DEF and the list of touched nets. The route then runs in rounds, each in
-sessions of its own. A route (``flow/eco_spares_route.tcl``) reads a DEF,
-holds every routed net that the change does not touch, the clock nets among
-them, as special wires (``flow/wire_hold.tcl``), routes the nets without
-wires and attaches the held wires again. A check (``flow/eco_spares_check.tcl``)
-reads the routed database and runs the router's check over the touched nets
-with every wire in place, since the router does not see corner spacing
-against special wires. A touched net in a miss loses its wire and is routed
-again in the next round around a blockage of the miss, up to
-``metal(drc_rounds)`` more rounds; the blockages are removed once no miss
-touches the change. Any cell added, removed, moved or resized stops the
-stage. ``make check-eco-metal`` then checks that no cell was added or moved
-and compares the macros, the supply wires, the clock wires and the wires of
-every net whose pins the change kept with revision A; ``make
-check-eco-metal-bad`` shows it rejecting one such wire moved by 0.036 um.
-``make revision-b-metal-accept`` reports the accept path on this form.
+``make spare-trial`` maps revision B onto the taps and spares of the
+global-route database (``flow/spare_map.tcl``) and times both revisions on
+placement and global-route estimates, setup at SS and hold at FF and SS. It
+also times the accept path and the tapped registers with each size of
+``metal(tap_trial_cells)`` on the taps (``7_spare_trial.rpt``).
+
+Metal-only route
+----------------
+
+The mapping (``flow/eco_spares.tcl``) reads revision A's final database and
+maps the change onto the nearest free spares, the reorder head bits from
+their taps. It writes the mapped change as a DEF and lists the touched nets.
+The route then runs in at most ``metal(rounds)`` rounds, each of two sessions.
+
+1. The route (``flow/eco_spares_route.tcl``) reads the mapped DEF in round 0
+   and the check's DEF after that. It holds every routed net, the clock nets
+   among them, as special wires (``flow/wire_hold.tcl``), routes the nets
+   without wires in at most ``metal(end_iteration)`` router passes, and
+   attaches the held wires again.
+2. The check (``flow/eco_spares_check.tcl``) runs the router's check over the
+   touched nets' area on the routed database, with every wire ordinary,
+   because the router does not check corner spacing against special wires.
+   A miss counts when it recurs with global-route cells of 570, 500 and
+   650 nm, since a via pad on a tile line reads as a shape of its own.
+
+Each miss on a touched or released net is repaired at its cause, and only the
+nets that the repairs unroute are routed in the next round. A miss at a pin
+of a spare that the change uses moves that spare's connections to the nearest
+free spare of its type and ties its inputs back to its group's tie. A miss
+against an untouched signal net releases that net, which is then routed with
+the touched net beside it as an ordinary net, at most ``metal(release_limit)``
+a round. Any other miss, against a clock or supply wire or at a fixed cell's
+pin, blocks its box on its layer, widened by ``metal(block_margin)``. Clock
+and supply nets are never released. A round with no miss writes
+``8_eco.odb`` with the blocks removed, and a miss in the last round stops the
+stage. ``8_eco.rounds.txt`` lists each round's nets, misses and repairs. Any
+cell added, removed, moved or resized stops the stage.
+
+``make check-eco-metal`` checks that no cell was added or moved and compares
+the macros, the supply wires, the clock wires and the wires of every net whose
+pins the change kept with revision A, except the released nets, which it
+lists. ``make check-eco-metal-bad`` shows it rejecting one such wire moved by
+0.036 um, and a list of released nets that holds a clock net. ``make
+revision-b-metal-accept`` reports the accept path of both revisions at SS on
+their final extraction.
+
+Placement form
+--------------
+
+``make revision-b-eco`` runs ``flow/eco_revision_b.tcl``, which finds the
+three-entry compare by its function, adds the accept term in free sites
+beside it and routes the changed nets by one incremental global and detailed
+route of the whole die, with the procedures that the ECO stage uses
+(``flow/eco_route.tcl``). The stage needs about 25 GB. ``make
+revision-b-accept`` reports its accept path, ``make check-eco-cells`` holds its
+cell list to 300 and compares the macros, the supply wires and the clock
+wires, and ``make signoff-placed`` signs it off with its own configuration.
 
 Sign-off, hand-off and release
 ==============================
 
-``make signoff`` runs the flow to GDS for revision A and by its ECO for
-revision B, writes the macro's power view (``make views``), runs the full
+``make signoff`` runs the flow to GDS for revision A and the metal-only
+change for revision B, writes the macro's power view (``make views``), runs the full
 sign-off of both configurations and the own checks on both final databases,
 and fails at the end on any miss. ``make signoff-a`` signs off revision A
 alone. ``make checks`` runs the project's own checks (*int_issue own checks*),

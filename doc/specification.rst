@@ -519,9 +519,7 @@ Spare cells
 Revision B can arrive after the base masks of revision A are committed, so
 revision A carries spare cells, and revision B can then be made from them by a
 change to metal alone. When ``spares(enable)`` is set, the spare stage after
-global placement (``flow/spares.tcl``) adds the groups below. The setting is
-off until a routed run with spares meets the targets of revision A and the
-metal-only revision B on it meets its own.
+global placement (``flow/spares.tcl``) adds the groups and tap buffers below.
 
 ==========  ======================================================  ============================================
 Group       Cells                                                   Placed
@@ -548,6 +546,17 @@ adds 55 groups, 584 spare cells and 55 ties, 75.6 um\ :sup:`2` or 0.92% of
 the other standard cells (run 20). The spares must take at most 2% of the
 standard-cell area, and the stage stops above that.
 
+Tap buffers are spares too. Each reorder head register (``rob_head[0]`` to
+``rob_head[6]``) carries one BUFx4 (LVT) on its output, with its output open,
+against the register's output side and with two free sites (fill only) beyond
+its output. The change order reads the reorder head from the taps: each bit
+feeds three XORs, one in each slot's compare, and with those XORs on the
+register's own output its other paths lost 25 ps at SS (run 22). BUFx4 has the
+input load of BUFx2 (0.53 fF, about 4 ps on the register at about 8 ps per fF)
+and drives the three XORs about 20 ps faster. Repair must not put a buffer
+between a tap and its register. Only the sources that the change reads are
+tapped.
+
 Every spare input is tied low by its group's tie cell, and outputs are left
 open. Combinational spares, ties and tie nets are ``dont_touch``, so that
 repair leaves them alone. Spare flops are left free: their data input is tied
@@ -558,12 +567,17 @@ register. Their clock pins count in the clock's power and skew.
 In the metal-only form of the change order (``flow/eco_spares.tcl``),
 each gate of revision B's patch takes the nearest free spare of its type to
 the mean of its sources, in the order of the logic. The change lifts
-``dont_touch`` from each spare that it uses, cuts the spare's inputs from the
-tie, and connects it. Only the nets whose pins changed are routed again: for
-the route, every other net, the clock nets among them, is held as special
-wires that the router only avoids, and its own wire is attached again
-afterwards, so that no wire of an untouched net changes. The supply wires are
-special already. No cell is added, removed, moved or resized, fill included. The five-entry
+``dont_touch`` from each spare and tap that it uses, cuts the spare's inputs
+from the tie, and connects it. Only the nets whose pins changed are routed
+again: for the route, every other net, the clock nets among them, is held as
+special wires that the router only avoids, and its own wire is attached again
+afterwards. The supply wires are special already. A corner spacing miss
+against a held wire, which the router does not see, is repaired by another
+spare of the same type, by releasing the untouched signal net beside it into
+the route, or by blocking the access point, in at most three rounds. The
+wires of a released net may change, and it is listed by name. Clock, supply
+and macro shapes never change. No cell is added, removed, moved or resized,
+fill included. The five-entry
 compare and each slot's match are checked by their truth tables before the
 route. ``make spare-trial`` maps the patch onto the spares of revision A's
 global-route database and times both revisions there, so that a short or

@@ -174,19 +174,21 @@ $(metal_stages:%=$(REVISION_B_METAL)/%.inputs): $(REVISION_B_METAL)/%.inputs: fl
 	   sha256sum $(metal_$*_inputs); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "revision B metal-only $*: inputs changed"; fi
 
-# Each round maps the change, routes it and checks the route, each in a
-# session of its own: the route reads the mapped change's DEF, and the check
-# reads the routed database with every wire in place. The loop ends when the
-# check writes 8_eco.odb, and the check stops it after metal(rounds).
+# The change is mapped once. Each round routes the nets without wires and
+# checks the route, each in a session of its own: the route reads a DEF, and
+# the check reads the routed database with every wire in place and writes the
+# next round's DEF after its repairs. The loop ends when the check writes
+# 8_eco.odb, and the check stops it after metal(rounds).
 $(REVISION_B_METAL)/8_eco.odb: $(REVISION_B_METAL)/eco.inputs
+	METAL_ROUND=0 REVISION_B=$(REVISION_B_METAL) $(MEASURE) $(REVISION_B_METAL)/times.txt eco_map \
+	  $(OPENROAD) flow/eco_spares.tcl 2>&1 | tee $(REVISION_B_METAL)/8_eco_map.log
 	round=0; while :; do \
-	  METAL_ROUND=$$round REVISION_B=$(REVISION_B_METAL) $(MEASURE) $(REVISION_B_METAL)/times.txt eco_map_$$round \
-	    $(OPENROAD) flow/eco_spares.tcl 2>&1 | tee $(REVISION_B_METAL)/8_eco_map_$$round.log; \
 	  METAL_ROUND=$$round REVISION_B=$(REVISION_B_METAL) $(MEASURE) $(REVISION_B_METAL)/times.txt eco_route_$$round \
 	    $(OPENROAD_ROUTE) flow/eco_spares_route.tcl 2>&1 | tee $(REVISION_B_METAL)/8_eco_route_$$round.log; \
 	  METAL_ROUND=$$round REVISION_B=$(REVISION_B_METAL) $(MEASURE) $(REVISION_B_METAL)/times.txt eco_check_$$round \
 	    $(OPENROAD) flow/eco_spares_check.tcl 2>&1 | tee $(REVISION_B_METAL)/8_eco_check_$$round.log; \
 	  if test -f $@; then break; fi; \
+	  test -f $(REVISION_B_METAL)/8_eco.round.def; \
 	  round=$$((round + 1)); \
 	done
 

@@ -11,9 +11,10 @@ read_sdc $design(sdc)
 # fill
 # Filler and decap cells go in ahead of the router, so that its own checks
 # count their rails and outlines.
+# The taps' free sites take fill here, and check_placement counts fill under a
+# blockage as off the rows.
 taps_free_remove $block
 filler_placement $finish(fill_cells)
-taps_free_create $block
 global_connect
 check_placement -verbose
 

@@ -119,6 +119,7 @@ while {$repair && $round < $eco(rounds)} {
 
   # incremental global route
   remove_fillers
+  taps_free_create $block
   lassign [snapshot] cells_before nets_before
   foreach {layer adjustment} $placement(layer_adjustment) {
     set_global_routing_layer_adjustment $layer $adjustment
@@ -184,6 +185,31 @@ while {$repair && $round < $eco(rounds)} {
   repair_design -slew_margin $eco(slew_margin) -cap_margin $eco(cap_margin)
   set_case_analysis 0 [get_ports $scan(enable)]
 
+  # hold endpoints short on extracted wires
+  # repair_timing -hold counted a macro data pin as mended that extraction
+  # then read 1.9 ps short at FF (run 23). Every endpoint under the margin on
+  # the extracted wires therefore gets a delay cell in front of its pin first,
+  # where its setup slack at SS holds eco(hold_cell_setup) ps.
+  set hold_cells 0
+  set short {}
+  foreach path_end [find_timing_paths -path_delay min -corner fast -slack_max $eco(hold_margin) \
+                      -group_path_count 100 -endpoint_path_count 1] {
+    lappend short [list [get_full_name [$path_end pin]] [expr {[$path_end slack] * 1e12}]]
+  }
+  foreach entry $short {
+    lassign $entry name slack
+    set pin [get_pins $name]
+    set setup [get_property $pin slack_max]
+    if {![string is double -strict $setup] || $setup < $eco(hold_cell_setup)} {
+      puts "hold endpoint $name left alone: setup slack $setup ps"
+      continue
+    }
+    insert_buffer -buffer_cell $eco(hold_cell) -load_pins $pin \
+      -buffer_name hold_eco_${round}_$hold_cells -net_name net_hold_eco_${round}_$hold_cells
+    puts [format "hold endpoint %s: %.1f ps at FF, %s in front of it" $name $slack $eco(hold_cell)]
+    incr hold_cells
+  }
+
   # timing repair
   # Rebuffering and buffer removal need a global route of the net, which the
   # routed nets lack (RSZ-0074), so setup is repaired by sizing, pin swaps and
@@ -248,7 +274,6 @@ while {$repair && $round < $eco(rounds)} {
   # also ties the new cells' supply pins, which the repair leaves open.
   taps_free_remove $block
   filler_placement $finish(fill_cells)
-  taps_free_create $block
   global_connect
   check_placement -verbose
 

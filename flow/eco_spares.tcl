@@ -2,38 +2,16 @@ source flow/settings.tcl
 source flow/eco_route.tcl
 
 # revision B as a metal-only change on revision A's spare cells
-# Each route round maps the change afresh on revision A's database, with the
-# repairs that the earlier rounds' checks asked for (flow/eco_spares_check.tcl):
-# spares given up, untouched nets released into the route, and access points
-# blocked.
 set input $design(build)/9_final.odb
 set output $::env(REVISION_B)
-set round $::env(METAL_ROUND)
 file mkdir $output
-set views {odb cells accept rpt drc.rpt route.log failed.odb congestion.rpt map mapped.def mapped.txt touched routed.odb}
-if {$round == 0} {
-  lappend views rounds.txt excluded released blocks
-}
-foreach view $views {
+foreach view {odb cells accept rpt drc.rpt route.log failed.odb congestion.rpt map mapped.def mapped.txt touched routed.odb
+              round.def rounds.txt excluded released blocks} {
   file delete -force $output/8_eco.$view
 }
-if {$round == 0} {
-  foreach view {excluded released blocks} {
-    close [open $output/8_eco.$view w]
-  }
+foreach view {excluded released blocks} {
+  close [open $output/8_eco.$view w]
 }
-proc read_list {file} {
-  if {![file exists $file]} {
-    return {}
-  }
-  set stream [open $file]
-  set lines [split [string trim [read $stream]] \n]
-  close $stream
-  return [lmap line $lines {expr {$line eq "" ? [continue] : $line}}]
-}
-set spare_exclude [read_list $output/8_eco.excluded]
-set released [read_list $output/8_eco.released]
-set blocks [read_list $output/8_eco.blocks]
 
 read_db $input
 set block [ord::get_db_block]
@@ -80,28 +58,6 @@ foreach net [$block getNets] {
     odb::dbWire_destroy [$net getWire]
   }
 }
-# released nets
-# An untouched signal net beside a miss loses its wire and is routed with the
-# change as an ordinary net. Clock and supply nets are never released.
-foreach name $released {
-  set net [$block findNet $name]
-  if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {CLOCK POWER GROUND}} {
-    error "net $name cannot be released"
-  }
-  if {[lsearch -exact $touched_names $name] >= 0} {
-    error "released net $name is touched by the change"
-  }
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-
-# blocked access points, by layer and box in database units
-set tech [ord::get_db_tech]
-foreach entry $blocks {
-  lassign $entry layer x1 y1 x2 y2
-  odb::dbObstruction_create $block [$tech findLayer $layer] $x1 $y1 $x2 $y2
-}
 global_route -end_incremental -verbose -congestion_report_file $output/8_eco.congestion.rpt
 
 # spares used, with their distance to the mean of their sources
@@ -133,10 +89,9 @@ foreach {net loads} $accept_nets {
 puts $channel "spare cells used [llength $spare_map]"
 foreach entry $compare_taps {
   lassign $entry source net
-  puts $channel "compare source $source taken from the buffered copy $net"
+  puts $channel "compare source $source read from $net"
 }
 puts $channel "nets routed again $rerouted"
-puts $channel "route round $round: [llength $spare_exclude] spares given up, [llength $released] nets released, [llength $blocks] access points blocked"
 close $channel
 # the nets that the change touches, for the route's check
 set channel [open $output/8_eco.touched w]

@@ -20,7 +20,7 @@ source flow/settings.tcl
 # rounds a miss stops the flow.
 set output $::env(REVISION_B)
 set round $::env(METAL_ROUND)
-file delete -force $output/8_eco.odb
+file delete -force $output/8_eco.odb $output/8_eco.round.def
 read_db $output/8_eco.routed.odb
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
@@ -118,6 +118,8 @@ proc touched_misses {report} {
 # with cells of 500 and 650 nm, as in sign-off's routing check.
 set grid [$block getGCellGrid]
 set die [$block getDieArea]
+set grid_x [$grid getGridX]
+set grid_y [$grid getGridY]
 set counts {}
 set found {}
 foreach step {default 500 650} {
@@ -152,6 +154,9 @@ foreach miss $misses {
   }
 }
 set tile_only [expr {[llength $misses] - [llength $touched_misses]}]
+$grid resetGrid
+$grid addGridPatternX [lindex $grid_x 0] [llength $grid_x] [expr {[lindex $grid_x 1] - [lindex $grid_x 0]}]
+$grid addGridPatternY [lindex $grid_y 0] [llength $grid_y] [expr {[lindex $grid_y 1] - [lindex $grid_y 0]}]
 
 # spares that the change uses, taps aside, since a tap has no twin
 set used {}
@@ -185,6 +190,7 @@ set exclude [dict create]
 set release [dict create]
 set block_boxes {}
 set repairs {}
+set repairs_done {}
 foreach miss $touched_misses {
   lassign $miss kind sources box layer others
   set spare [spare_at $box]
@@ -230,6 +236,113 @@ if {[llength $touched_misses]} {
     write_db $output/8_eco.failed.odb
     error "round $round would release [dict size $release] nets, over metal(release_limit) $metal(release_limit)"
   }
+
+  # The next round routes only the nets that these repairs unroute, beside
+  # every wire that this round left clean.
+  set unrouted [dict create]
+  foreach miss $touched_misses {
+    foreach name [lindex $miss 1] {
+      if {[dict exists $touched $name]} {
+        dict set unrouted $name 1
+      }
+    }
+  }
+
+  # given-up spares: their connections move to the nearest free spare of the
+  # same type, and their inputs go back to their group's tie
+  set given_up [read_list $output/8_eco.excluded]
+  set renames {}
+  set added_touched {}
+  dict for {name -} $exclude {
+    set old [$block findInst $name]
+    lappend given_up $name
+    set type [[$old getMaster] getName]
+    lassign [$old getLocation] old_x old_y
+    set best ""
+    set best_distance 0
+    foreach inst [$block getInsts] {
+      set candidate [$inst getName]
+      if {[[$inst getMaster] getName] ne $type || ![string match $spares(prefix)* $candidate]
+          || [string match $spares(prefix)tap_* $candidate] || $candidate in $given_up} {
+        continue
+      }
+      set free 1
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm isOutputSignal] && $net ne "NULL"} {
+          set free 0
+        }
+        if {[$iterm isInputSignal] && ($net eq "NULL" || ![string match $spares(prefix)*_low [$net getName]])} {
+          set free 0
+        }
+      }
+      if {!$free} {
+        continue
+      }
+      lassign [$inst getLocation] x y
+      set distance [expr {abs($x - $old_x) + abs($y - $old_y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $inst
+        set best_distance $distance
+      }
+    }
+    if {$best eq ""} {
+      write_db $output/8_eco.failed.odb
+      error "no free $type to take over from $name"
+    }
+    set old_tie [$block findNet [regsub {_[0-9]+$} $name ""]_low]
+    if {$old_tie eq "NULL"} {
+      error "no tie net for $name"
+    }
+    $old setDoNotTouch 0
+    $best setDoNotTouch 0
+    foreach iterm [$old getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$iterm getSigType] in {POWER GROUND}} {
+        continue
+      }
+      set target [$best findITerm [[$iterm getMTerm] getName]]
+      $iterm disconnect
+      set tie [$target getNet]
+      if {$tie ne "NULL"} {
+        $tie setDoNotTouch 0
+        $target disconnect
+        $tie setDoNotTouch 1
+        dict set unrouted [$tie getName] 1
+        lappend added_touched [$tie getName]
+      }
+      $target connect $net
+      dict set unrouted [$net getName] 1
+      if {[$iterm isInputSignal]} {
+        $old_tie setDoNotTouch 0
+        $iterm connect $old_tie
+        $old_tie setDoNotTouch 1
+        dict set unrouted [$old_tie getName] 1
+        lappend added_touched [$old_tie getName]
+      }
+    }
+    $old setDoNotTouch 1
+    lappend renames $name [$best getName]
+    lappend repairs_done "$name to [$best getName], [format %.2f [expr {$best_distance / double($dbu)}]] um away"
+  }
+
+  # released nets and the touched nets beside them lose their wires
+  dict for {name -} $release {
+    dict set unrouted $name 1
+  }
+  foreach name [dict keys $unrouted] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+
+  # blocked access points
+  foreach entry $block_boxes {
+    lassign $entry layer x1 y1 x2 y2
+    odb::dbObstruction_create $block [$tech findLayer $layer] $x1 $y1 $x2 $y2
+  }
+
   set channel [open $output/8_eco.excluded a]
   foreach name [dict keys $exclude] {
     puts $channel $name
@@ -245,6 +358,39 @@ if {[llength $touched_misses]} {
     puts $channel $entry
   }
   close $channel
+  set channel [open $output/8_eco.touched a]
+  foreach name [lsort -unique $added_touched] {
+    if {![dict exists $touched $name]} {
+      puts $channel $name
+    }
+  }
+  close $channel
+  foreach view {map accept} {
+    set stream [open $output/8_eco.$view]
+    set text [read $stream]
+    close $stream
+    set lines {}
+    foreach line [split $text \n] {
+      lappend lines [join [lmap token [split $line " "] {
+        foreach {from to} $renames {
+          if {$token eq $from || [string match $from/* $token]} {
+            set token $to[string range $token [string length $from] end]
+          }
+        }
+        set token
+      }] " "]
+    }
+    set channel [open $output/8_eco.$view w]
+    puts -nonewline $channel [join $lines \n]
+    close $channel
+  }
+  set channel [open $output/8_eco.rounds.txt a]
+  foreach line $repairs_done {
+    puts $channel "  spare moved: $line"
+  }
+  puts $channel "  [dict size $unrouted] nets unrouted for round [expr {$round + 1}]"
+  close $channel
+  write_def $output/8_eco.round.def
   exit
 }
 

@@ -3,13 +3,15 @@ source flow/eco_route.tcl
 source flow/wire_hold.tcl
 
 # one route of the metal-only revision B
-# The route reads the mapped change's DEF, since on a database read from an
-# .odb the router crashed writing its access points back (signal 11 in
-# dbITerm::setAccessPoint) after it had routed clean. It writes
-# 8_eco.routed.odb for flow/eco_spares_check.tcl.
+# The route reads a DEF, since on a database read from an .odb the router
+# crashed writing its access points back (signal 11 in
+# dbITerm::setAccessPoint) after it had routed clean: the mapped change's in
+# round 0, and the check's after its repairs in the later rounds. Only the
+# nets without wires are routed. It writes 8_eco.routed.odb for
+# flow/eco_spares_check.tcl.
 set output $::env(REVISION_B)
 set round $::env(METAL_ROUND)
-set input $output/8_eco.mapped.def
+set input [expr {$round == 0 ? "$output/8_eco.mapped.def" : "$output/8_eco.round.def"}]
 read_lef $kit(tech_lef)
 foreach lef $kit(cell_lefs) {
   read_lef $lef

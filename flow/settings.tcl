@@ -235,6 +235,8 @@ set routing(clock_balance_passes) 4
 # release 1.0's +10.6 ps (run 17).
 set eco(setup_margin) 20
 set eco(hold_margin) 3
+set eco(hold_cell) HB1xp67_ASAP7_75t_R
+set eco(hold_cell_setup) 40
 set eco(slew_margin) 5
 set eco(cap_margin) 5
 set eco(clock_slew_limit) 58

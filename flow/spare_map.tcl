@@ -42,16 +42,6 @@ if {![dict size $free_spares]} {
   error "no free spare cell in the database"
 }
 
-# spares that an earlier route round gave up (flow/eco_spares_check.tcl)
-if {![info exists spare_exclude]} {
-  set spare_exclude {}
-}
-foreach type [dict keys $free_spares] {
-  dict set free_spares $type [lmap inst [dict get $free_spares $type] {
-    expr {[$inst getName] in $spare_exclude ? [continue] : $inst}
-  }]
-}
-
 proc point_of {object} {
   if {[string match *dbNet* $object]} {
     set driver [$object getFirstOutput]

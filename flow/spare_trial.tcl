@@ -66,17 +66,17 @@ measure b global_routing $accept_b
 set tap_sizes {}
 set taps [dict keys [tap_pairs $block]]
 foreach cell $metal(tap_trial_cells) {
-  foreach tap $taps {
-    replace_cell [get_cells [$tap getName]] $cell
+  foreach tap_inst $taps {
+    replace_cell [get_cells [$tap_inst getName]] $cell
   }
   estimate_parasitics -global_routing
-  set register_slack [tcl::mathfunc::min {*}[lmap tap $taps {
-    driver_slack [[$tap findITerm A] getNet]
+  set register_slack [tcl::mathfunc::min {*}[lmap tap_inst $taps {
+    driver_slack [[$tap_inst findITerm A] getNet]
   }]]
   lappend tap_sizes [list $cell [worst_through $accept_b] [worst max slow] $register_slack]
 }
-foreach tap $taps {
-  replace_cell [get_cells [$tap getName]] $spares(tap_cell)
+foreach tap_inst $taps {
+  replace_cell [get_cells [$tap_inst getName]] $spares(tap_cell)
 }
 estimate_parasitics -global_routing
 
