@@ -42,7 +42,7 @@ finish_settings       = design kit placement clock_tree routing finish
 
 STAGES = synth scan floorplan pdn global_place spares place cts global_route detail_route eco finish
 
-.PHONY: all synth scan floorplan pdn global_place spares place cts global_route detail_route eco finish check-floorplan check-floorplan-bad flow-check image image-routed image-clock spare-trial clock-report clock-leaf-report worst-paths hold-report scan-enable-report early views signoff signoff-a signoff-placed handoff clean FORCE
+.PHONY: all synth scan floorplan pdn global_place spares place cts global_route detail_route eco finish check-floorplan check-floorplan-bad flow-check image image-routed image-clock spare-trial clock-report clock-leaf-report worst-paths hold-report scan-enable-report early views signoff signoff-a handoff clean FORCE
 
 all: place
 
@@ -229,23 +229,12 @@ signoff: $(B)/9_final.gds $(REVISION_B)/9_final.gds $(REVISION_B)/1_synth.v $(B)
 	$(MAKE) checks || status=1; \
 	$(MAKE) checks CHECK_DATABASE=$(REVISION_B)/9_final.odb CHECK_NETLIST=$(REVISION_B)/1_synth.v \
 	  CHECK_DIR=$(REVISION_B)/checks || status=1; \
-	$(MAKE) check-eco-metal || status=1; \
+	$(MAKE) check-eco-cells || status=1; \
 	exit $$status
 
 signoff-a: $(B)/9_final.gds $(B)/views/fakeregfile_32x46.lib
 	mkdir -p $(dir $(SIGNOFF_OUT_A))
 	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(NUM_THREADS) --out $(SIGNOFF_OUT_A) 2>&1 | tee $(SIGNOFF_OUT_A).log
-
-# the placement form of revision B, under its own configuration
-SIGNOFF_OUT_PLACED = build/signoff/$(DESIGN)_eco_placed
-
-signoff-placed: $(REVISION_B_PLACED)/9_final.gds $(REVISION_B)/1_synth.v $(B)/views/fakeregfile_32x46.lib
-	mkdir -p $(dir $(SIGNOFF_OUT_PLACED))
-	status=0; \
-	$(SIGNOFF) run signoff/$(DESIGN)_eco_placed.toml -j $(NUM_THREADS) --out $(SIGNOFF_OUT_PLACED) \
-	  2>&1 | tee $(SIGNOFF_OUT_PLACED).log || status=1; \
-	$(MAKE) check-eco-cells || status=1; \
-	exit $$status
 
 
 # release
@@ -276,7 +265,7 @@ release: $(B)/9_final.gds $(REVISION_B)/9_final.gds $(REVISION_B)/1_synth.v $(B)
 	  $(MAKE) $$check CHECK_DATABASE=$(REVISION_B)/9_final.odb CHECK_NETLIST=$(REVISION_B)/1_synth.v \
 	    CHECK_DIR=$(REVISION_B)/checks || miss "revision B: make $$check"; \
 	done; \
-	$(MAKE) check-eco-metal || miss "revision B: make check-eco-metal"; \
+	$(MAKE) check-eco-cells || miss "revision B: make check-eco-cells"; \
 	$(MAKE) revision-b-accept || miss "make revision-b-accept"; \
 	$(MAKE) handoff $(release_vars) || miss "make handoff"; \
 	$(MAKE) manifest $(release_vars) RUN_A="release $(RELEASE)" RUN_B="release $(RELEASE)" || miss "make manifest"; \

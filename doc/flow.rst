@@ -180,14 +180,16 @@ the finish stage, and ``BUILD_DIR`` names the folder of both.
 Revision B
 ==========
 
-Revision B is made from revision A's final database as a metal-only change
-on the spare cells (``make revision-b-metal``, configuration
-``signoff/int_issue_eco.toml``, folder ``build/int_issue_b/``). The placement
-form of ``make revision-b-eco`` stays buildable for a change that outgrows the
-spares, with its own configuration (``signoff/int_issue_eco_placed.toml``) and
-folder (``build/int_issue_b_placed/``). Both take revision B's resynthesized
-netlist from ``make revision-b-synth``, whose stamp follows the content of the
-patched sources, ``flow/synth.tcl`` and the synthesis settings.
+Revision B is made from revision A's final database in one of two forms.
+The placement form of ``make revision-b-eco`` (configuration
+``signoff/int_issue_eco.toml``, folder ``build/int_issue_b/``) adds and places
+the change's cells, and is the form that the releases sign. The metal-only
+form of ``make revision-b-metal`` (configuration
+``signoff/int_issue_eco_metal.toml``, folder ``build/int_issue_b_metal/``)
+maps the change onto revision A's spare cells and needs ``spares(enable)``,
+which stays off until that form meets its targets. Both take revision B's
+resynthesized netlist from ``make revision-b-synth``, whose stamp follows the
+content of the patched sources, ``flow/synth.tcl`` and the synthesis settings.
 
 Spare cells and taps
 --------------------
@@ -265,15 +267,15 @@ three-entry compare by its function, adds the accept term in free sites
 beside it and routes the changed nets by one incremental global and detailed
 route of the whole die, with the procedures that the ECO stage uses
 (``flow/eco_route.tcl``). The stage needs about 25 GB. ``make
-revision-b-accept`` reports its accept path, ``make check-eco-cells`` holds its
-cell list to 300 and compares the macros, the supply wires and the clock
-wires, and ``make signoff-placed`` signs it off with its own configuration.
+revision-b-accept`` reports its accept path, and ``make check-eco-cells`` holds
+its cell list to 300 and compares the macros, the supply wires and the clock
+wires.
 
 Sign-off, hand-off and release
 ==============================
 
-``make signoff`` runs the flow to GDS for revision A and the metal-only
-change for revision B, writes the macro's power view (``make views``), runs the full
+``make signoff`` runs the flow to GDS for revision A and the placement form
+for revision B, writes the macro's power view (``make views``), runs the full
 sign-off of both configurations and the own checks on both final databases,
 and fails at the end on any miss. ``make signoff-a`` signs off revision A
 alone. ``make checks`` runs the project's own checks (*int_issue own checks*),

@@ -520,6 +520,8 @@ Revision B can arrive after the base masks of revision A are committed, so
 revision A carries spare cells, and revision B can then be made from them by a
 change to metal alone. When ``spares(enable)`` is set, the spare stage after
 global placement (``flow/spares.tcl``) adds the groups and tap buffers below.
+The setting is off until a routed run with spares meets the targets of
+revision A and the metal-only revision B on it meets its own.
 
 ==========  ======================================================  ============================================
 Group       Cells                                                   Placed

@@ -1,6 +1,6 @@
 REVISION_B      = $(dir $(B))$(DESIGN)_b
 ECO_PATCHES     = $(sort $(wildcard eco/*.patch))
-ECO_CELLS       = $(dir $(B))$(DESIGN)_b_placed/8_eco.cells
+ECO_CELLS       = $(REVISION_B)/8_eco.cells
 ECO_CELL_LIMIT  = 300
 ECO_MACROS      = $(shell jq -r '.macros[]' design.json)
 KIT_SEQ_MODEL   = $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
@@ -65,57 +65,53 @@ revision-b-lint: $(REVISION_B)/design.json
 revision-b-bench: $(REVISION_B)/design.json
 	$(SIGNOFF) run signoff/$(DESIGN)_eco.toml -j $(NUM_THREADS) --only design,bench --out build/signoff/$(DESIGN)_eco_bench
 
-# placement form of revision B on revision A's final database
-# It adds and places cells for a change that outgrows the spares, in a
-# build folder and sign-off configuration of its own.
-REVISION_B_PLACED = $(dir $(B))$(DESIGN)_b_placed
-
+# engineering change on revision A's final database
 # The stages keep content stamps as the main flow's do. The ECO stage holds a
 # whole-die detailed route, so it runs at ROUTE_THREADS.
 revision_b_stages          = eco finish
 revision_b_eco_inputs      = $(B)/9_final.odb flow/eco_revision_b.tcl flow/eco_patch.tcl flow/eco_route.tcl flow/corners.tcl \
                              $(sort $(wildcard constraints/*.sdc))
-revision_b_finish_inputs   = $(REVISION_B_PLACED)/8_eco.odb flow/finish.tcl flow/taps.tcl flow/gds.py flow/corners.tcl \
+revision_b_finish_inputs   = $(REVISION_B)/8_eco.odb flow/finish.tcl flow/taps.tcl flow/gds.py flow/corners.tcl \
                              $(sort $(wildcard constraints/*.sdc))
 revision_b_eco_settings    = design kit placement clock_tree routing finish eco revision_b
 revision_b_finish_settings = design kit placement clock_tree routing finish
 
-revision-b-eco: $(REVISION_B_PLACED)/9_final.gds
+revision-b-eco: $(REVISION_B)/9_final.gds
 
-$(foreach stage,$(revision_b_stages),$(eval $(REVISION_B_PLACED)/$(stage).inputs: $(revision_b_$(stage)_inputs)))
-$(revision_b_stages:%=$(REVISION_B_PLACED)/%.inputs): $(REVISION_B_PLACED)/%.inputs: flow/settings.tcl flow/config.mk FORCE
+$(foreach stage,$(revision_b_stages),$(eval $(REVISION_B)/$(stage).inputs: $(revision_b_$(stage)_inputs)))
+$(revision_b_stages:%=$(REVISION_B)/%.inputs): $(REVISION_B)/%.inputs: flow/settings.tcl flow/config.mk FORCE
 	@mkdir -p $(@D)
 	@{ echo "threads $(if $(filter eco,$*),$(ROUTE_THREADS),$(NUM_THREADS))"; \
 	   echo 'source flow/settings.tcl; foreach group {$(revision_b_$*_settings)} { foreach key [lsort [array names $$group]] { puts "$$group\($$key\) [set $${group}($$key)]" } }' | tclsh; \
 	   sha256sum $(revision_b_$*_inputs); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "revision B $*: inputs changed"; fi
 
-$(REVISION_B_PLACED)/8_eco.odb: $(REVISION_B_PLACED)/eco.inputs
-	REVISION_B=$(REVISION_B_PLACED) $(MEASURE) $(REVISION_B_PLACED)/times.txt eco $(OPENROAD_ROUTE) flow/eco_revision_b.tcl 2>&1 | tee $(REVISION_B_PLACED)/8_eco.log
+$(REVISION_B)/8_eco.odb: $(REVISION_B)/eco.inputs
+	REVISION_B=$(REVISION_B) $(MEASURE) $(REVISION_B)/times.txt eco $(OPENROAD_ROUTE) flow/eco_revision_b.tcl 2>&1 | tee $(REVISION_B)/8_eco.log
 
-$(ECO_CELLS) $(REVISION_B_PLACED)/8_eco.accept: $(REVISION_B_PLACED)/8_eco.odb
+$(ECO_CELLS) $(REVISION_B)/8_eco.accept: $(REVISION_B)/8_eco.odb
 
 # extraction, netlist and GDS as in the finish stage
-$(REVISION_B_PLACED)/9_final.odb: $(REVISION_B_PLACED)/finish.inputs
-	BUILD_DIR=$(REVISION_B_PLACED) $(MEASURE) $(REVISION_B_PLACED)/times.txt finish $(OPENROAD) flow/finish.tcl 2>&1 | tee $(REVISION_B_PLACED)/9_final.log
+$(REVISION_B)/9_final.odb: $(REVISION_B)/finish.inputs
+	BUILD_DIR=$(REVISION_B) $(MEASURE) $(REVISION_B)/times.txt finish $(OPENROAD) flow/finish.tcl 2>&1 | tee $(REVISION_B)/9_final.log
 
-$(REVISION_B_PLACED)/9_final.def $(REVISION_B_PLACED)/9_final.v $(REVISION_B_PLACED)/9_final.spef: $(REVISION_B_PLACED)/9_final.odb
+$(REVISION_B)/9_final.def $(REVISION_B)/9_final.v $(REVISION_B)/9_final.spef: $(REVISION_B)/9_final.odb
 
-$(REVISION_B_PLACED)/9_final.gds: $(REVISION_B_PLACED)/9_final.odb flow/gds.py
-	$(MEASURE) $(REVISION_B_PLACED)/times.txt gds klayout -zz -r flow/gds.py -rd def_file=$(REVISION_B_PLACED)/9_final.def -rd gds_file=$@ -rd top=$(DESIGN) 2>&1 \
-	  | tee $(REVISION_B_PLACED)/9_final.gds.log
+$(REVISION_B)/9_final.gds: $(REVISION_B)/9_final.odb flow/gds.py
+	$(MEASURE) $(REVISION_B)/times.txt gds klayout -zz -r flow/gds.py -rd def_file=$(REVISION_B)/9_final.def -rd gds_file=$@ -rd top=$(DESIGN) 2>&1 \
+	  | tee $(REVISION_B)/9_final.gds.log
 
 # accept path of both revisions at SS on the finish stage's extraction, one
 # session each with the slow corner alone
-revision-b-accept: $(REVISION_B_PLACED)/accept_path_a.rpt $(REVISION_B_PLACED)/accept_path_b.rpt
+revision-b-accept: $(REVISION_B)/accept_path_a.rpt $(REVISION_B)/accept_path_b.rpt
 
-$(REVISION_B_PLACED)/accept_path_a.rpt: $(B)/9_final.odb $(REVISION_B_PLACED)/8_eco.accept flow/accept_path.tcl
-	ACCEPT_REVISION=a ACCEPT_DATABASE=$< ACCEPT_PINS=$(REVISION_B_PLACED)/8_eco.accept ACCEPT_REPORT=$@ \
-	  $(OPENROAD) flow/accept_path.tcl 2>&1 | tee $(REVISION_B_PLACED)/accept_path_a.log
+$(REVISION_B)/accept_path_a.rpt: $(B)/9_final.odb $(REVISION_B)/8_eco.accept flow/accept_path.tcl
+	ACCEPT_REVISION=a ACCEPT_DATABASE=$< ACCEPT_PINS=$(REVISION_B)/8_eco.accept ACCEPT_REPORT=$@ \
+	  $(OPENROAD) flow/accept_path.tcl 2>&1 | tee $(REVISION_B)/accept_path_a.log
 
-$(REVISION_B_PLACED)/accept_path_b.rpt: $(REVISION_B_PLACED)/9_final.odb $(REVISION_B_PLACED)/8_eco.accept flow/accept_path.tcl
-	ACCEPT_REVISION=b ACCEPT_DATABASE=$< ACCEPT_PINS=$(REVISION_B_PLACED)/8_eco.accept ACCEPT_REPORT=$@ \
-	  $(OPENROAD) flow/accept_path.tcl 2>&1 | tee $(REVISION_B_PLACED)/accept_path_b.log
+$(REVISION_B)/accept_path_b.rpt: $(REVISION_B)/9_final.odb $(REVISION_B)/8_eco.accept flow/accept_path.tcl
+	ACCEPT_REVISION=b ACCEPT_DATABASE=$< ACCEPT_PINS=$(REVISION_B)/8_eco.accept ACCEPT_REPORT=$@ \
+	  $(OPENROAD) flow/accept_path.tcl 2>&1 | tee $(REVISION_B)/accept_path_b.log
 
 # cells added and moved by the ECO, and the macros, supply wires and clock wires
 # that it keeps
@@ -125,27 +121,27 @@ $(REVISION_B_PLACED)/accept_path_b.rpt: $(REVISION_B_PLACED)/9_final.odb $(REVIS
 check-eco-cells:
 	status=0; \
 	tclsh checks/eco_cells.tcl $(ECO_CELLS) $(ECO_CELL_LIMIT) $(ECO_MACROS) || status=1; \
-	CHECK_START=$(B)/9_final.odb CHECK_DATABASE=$(REVISION_B_PLACED)/9_final.odb \
-	  $(OPENROAD) checks/eco_frozen.tcl 2>&1 | tee $(REVISION_B_PLACED)/eco_frozen.log || status=1; \
+	CHECK_START=$(B)/9_final.odb CHECK_DATABASE=$(REVISION_B)/9_final.odb \
+	  $(OPENROAD) checks/eco_frozen.tcl 2>&1 | tee $(REVISION_B)/eco_frozen.log || status=1; \
 	exit $$status
 
 check-eco-cells-bad:
-	mkdir -p $(REVISION_B_PLACED)/tests
-	tclsh tests/cases/eco_cells_over.tcl $(REVISION_B_PLACED)/tests/eco_cells_over.cells
-	if tclsh checks/eco_cells.tcl $(REVISION_B_PLACED)/tests/eco_cells_over.cells $(ECO_CELL_LIMIT) $(ECO_MACROS) \
-	   > $(REVISION_B_PLACED)/tests/eco_cells.log 2>&1; then \
+	mkdir -p $(REVISION_B)/tests
+	tclsh tests/cases/eco_cells_over.tcl $(REVISION_B)/tests/eco_cells_over.cells
+	if tclsh checks/eco_cells.tcl $(REVISION_B)/tests/eco_cells_over.cells $(ECO_CELL_LIMIT) $(ECO_MACROS) \
+	   > $(REVISION_B)/tests/eco_cells.log 2>&1; then \
 	  echo "eco_cells passed 310 cells and a moved macro"; exit 1; fi
-	$(call expect_lines,tests/cases/eco_cells_over.expected,$(REVISION_B_PLACED)/tests/eco_cells.log,eco_cells)
+	$(call expect_lines,tests/cases/eco_cells_over.expected,$(REVISION_B)/tests/eco_cells.log,eco_cells)
 	echo "eco_cells rejected 310 cells and a moved macro"
-	CHECK_DATABASE=$(REVISION_B_PLACED)/9_final.odb CHECK_OUTPUT_MACRO=$(REVISION_B_PLACED)/tests/eco_frozen_macro.odb \
-	  CHECK_OUTPUT_STRAP=$(REVISION_B_PLACED)/tests/eco_frozen_strap.odb \
-	  CHECK_OUTPUT_CLOCK=$(REVISION_B_PLACED)/tests/eco_frozen_clock.odb \
-	  $(OPENROAD) tests/cases/eco_frozen_faults.tcl 2>&1 | tee $(REVISION_B_PLACED)/tests/eco_frozen_faults.log
+	CHECK_DATABASE=$(REVISION_B)/9_final.odb CHECK_OUTPUT_MACRO=$(REVISION_B)/tests/eco_frozen_macro.odb \
+	  CHECK_OUTPUT_STRAP=$(REVISION_B)/tests/eco_frozen_strap.odb \
+	  CHECK_OUTPUT_CLOCK=$(REVISION_B)/tests/eco_frozen_clock.odb \
+	  $(OPENROAD) tests/cases/eco_frozen_faults.tcl 2>&1 | tee $(REVISION_B)/tests/eco_frozen_faults.log
 	for fault in macro strap clock; do \
-	  if CHECK_START=$(B)/9_final.odb CHECK_DATABASE=$(REVISION_B_PLACED)/tests/eco_frozen_$$fault.odb \
-	     $(OPENROAD) checks/eco_frozen.tcl > $(REVISION_B_PLACED)/tests/eco_frozen_$$fault.log 2>&1; then \
+	  if CHECK_START=$(B)/9_final.odb CHECK_DATABASE=$(REVISION_B)/tests/eco_frozen_$$fault.odb \
+	     $(OPENROAD) checks/eco_frozen.tcl > $(REVISION_B)/tests/eco_frozen_$$fault.log 2>&1; then \
 	    echo "eco_frozen passed the $$fault fault"; exit 1; fi; \
-	  $(call expect_lines,tests/cases/eco_frozen_$$fault.expected,$(REVISION_B_PLACED)/tests/eco_frozen_$$fault.log,eco_frozen $$fault); \
+	  $(call expect_lines,tests/cases/eco_frozen_$$fault.expected,$(REVISION_B)/tests/eco_frozen_$$fault.log,eco_frozen $$fault); \
 	done
 	echo "eco_frozen rejected a moved macro, a moved strap and a moved clock wire"
 
@@ -153,7 +149,7 @@ check-eco-cells-bad:
 # Revision B's patch is mapped onto the spares of revision A's final
 # database, with no cell added, removed or moved, and only the touched nets
 # routed again while every other wire is held.
-REVISION_B_METAL      = $(REVISION_B)
+REVISION_B_METAL      = $(dir $(B))$(DESIGN)_b_metal
 metal_stages          = eco finish
 metal_eco_inputs      = $(B)/9_final.odb $(B)/9_final.spef flow/eco_spares.tcl flow/eco_spares_route.tcl flow/eco_spares_check.tcl flow/spare_map.tcl flow/eco_patch.tcl flow/wire_hold.tcl \
                         flow/eco_route.tcl flow/corners.tcl $(sort $(wildcard constraints/*.sdc))

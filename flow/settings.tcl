@@ -93,7 +93,7 @@ set placement(layer_adjustment) {M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.1 M7 0.1}
 # those cells, and the head side holds margin times as many. Groups stand
 # every grid_pitch um in grid_rows rows, none over a macro or within
 # channel_clearance um of one.
-set spares(enable) 1
+set spares(enable) 0
 set spares(group) {INVx1_ASAP7_75t_L 2 NAND2x1_ASAP7_75t_L 2 NOR2x1_ASAP7_75t_L 2 XOR2x1_ASAP7_75t_L 2
                    AOI22x1_ASAP7_75t_L 1 OAI21x1_ASAP7_75t_L 1 AO21x1_ASAP7_75t_L 1 BUFx2_ASAP7_75t_L 1
                    SDFHx1_ASAP7_75t_L 1}

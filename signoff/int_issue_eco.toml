@@ -13,14 +13,15 @@ synth = "build/int_issue_b/1_synth.v"
 odb = "build/int_issue_b/$layout.odb"
 gds = "build/int_issue_b/$layout.gds"
 
-# Revision B as a metal-only change on revision A's spare cells: the same
-# cells in the same places, fill included, and only wires and vias changed.
-# make check-eco-metal compares the macros' placement, the supply and clock
-# nets' wires and the wires of every net whose pins the change kept, in both
-# final databases, as well.
+# Revision B is an ECO on the routed database of revision A. The ECO adds the
+# accept term and may move standard cells next to it, so placement, logic and
+# netlist are not kept. The grid is not listed under layers, because its rails
+# and straps share M1, M2 and M5 to M7 with signal wires that the ECO reroutes.
+# make check-eco-cells compares the macros' placement and the supply nets'
+# wires of both final databases instead.
 [frozen]
 start = "build/int_issue/9_final.odb"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "base_layers"]
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
 
 [[goal]]
 figure = "cells_added"
