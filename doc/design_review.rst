@@ -510,3 +510,85 @@ run 18. Count, cell types, area and clock power held. Four cases were found.
        database, and ``make check-eco-metal`` found all 1,307 clock nets and
        71,092 other untouched nets equal (run 22); ``make
        check-eco-metal-bad`` rejects one signal wire moved by 0.036 um.
+
+Findings of the tap buffer and metal-only route review
+======================================================
+
+After run 22's metal-only revision B failed on setup, on its accept path and
+on corner spacing misses against held wires, the plan gained tap buffers on
+the reorder head and a repair order for the route. The revised plan was read
+against the technology LEF, the SS library and runs 20 and 22. Six cases were
+found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 37
+     - A non-default spacing rule on the touched nets would not cover the
+       corner rule (20 nm on M2 and M3, 40 nm on M4 to M7, on the larger
+       axis gap): a wire end 18 nm across and 10 nm along passes a 20 nm
+       spacing rule and fails the corner rule, and covering it needs both
+       neighbouring tracks empty.
+     - high
+     - No spacing rule. The router's check runs after each round with every
+       wire ordinary, kept to misses that recur with three cell sizes, and
+       each miss is repaired by another spare, a released neighbour or a
+       blocked access point.
+     - run 23: rounds of 19, 18 and 11 misses on the change; the route
+       does not yet converge in three rounds (open)
+   * - 38
+     - The trial of the change stops at global route, so it cannot show what
+       fails on the routed base, and the base could be committed before the
+       change is known to route.
+     - high
+     - The whole metal-only flow runs on the routed release candidate, and
+       the base is released only when it passes.
+     - run 23: the trial read +95.8 ps at global route, the routed base
+       failed the route, and the spare setting stayed off
+   * - 39
+     - A tap placed against its register can have a flop's clock pin within
+       0.1 um of its output pin, where a miss can be neither remapped nor
+       released.
+     - medium
+     - Two free sites beyond each tap's output (one would leave a clock
+       buffer's input pin 0.093 um away), held by a placement blockage until
+       fill; a miss at a fixed pin blocks only its access point.
+     - the taps' report at placement, global route and finish (run 23):
+       every tap against its register, fill only in its free sites
+   * - 40
+     - A released net routed by default rules among held special wires is
+       the very case in which the router misses corner spacing, so each
+       release feeds the next round.
+     - medium
+     - Released nets route as ordinary nets with the touched net beside
+       them, go through the same check, and are bounded per round
+       (``metal(release_limit)``). ``make check-eco-metal`` lists them and
+       fails on a released clock net.
+     - run 23: 14 nets released in two rounds; ``checks/eco_frozen.tcl``
+       fails on ``cfg_clk`` listed as released and passes with the list
+       empty
+   * - 41
+     - A tap chosen for accept slack alone goes to the largest drive, whose
+       input load costs its register about 19 ps.
+     - medium
+     - The tap has BUFx2's input load, and every repair is followed by a
+       check that no buffer stands between tap and register. The trial
+       times each size on the taps.
+     - run 23: the tapped registers keep +50.3 ps at global route and the
+       check passed after every repair, but BUFx4 is the slowest size at
+       the taps' 6 fF and the accept path reads +97.9 ps; BUFx3 read 15.5
+       ps better in the trial (open)
+   * - 42
+     - The revision B synthesis stamp followed the settings file by date, so
+       a metal-only setting reran revision B's synthesis.
+     - low
+     - The stamp follows the content of the patched sources, the script and
+       the synthesis settings.
+     - ``make revision-b-synth`` after touching ``flow/settings.tcl`` runs
+       nothing (run 23)

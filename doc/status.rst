@@ -171,9 +171,18 @@ rest stand as follows.
        router does not check. The second try fed the XORs from buffered
        copies (setup +17.7 ps) but took the accept path to +26.7 ps through
        a BUFx2, and its check rounds did not converge (run 22 record).
-       Release 1.2 was not made.
+       Run 23 (flow of 3916473) added a BUFx4 tap on each reorder head
+       register and repairs each miss in place (another spare, a released
+       neighbour or a blocked access point). Revision A with spares and taps
+       reads SIGNOFF PASS (setup +20.6 ps at SS, hold +3.3 ps at FF, skew
+       41.5 ps, clock power 5.09 mW, 0.93% of the cell area). Revision B
+       keeps setup at +20.6 ps, but its three rounds end with 19, 18 and 11
+       corner spacing misses, and its accept path reads +97.9 ps against
+       100 ps with BUFx4 taps, the slowest size at their 6 fF load (run 23
+       record). The spare setting is off and release 1.2 was not made.
    * - placement form of revision B on the spare base
-     - judged once on run 22 with a configuration without ``base_layers``
+     - not judged on run 23's base. Judged once on run 22 with a
+       configuration without ``base_layers``
        (on a trial branch): 60 cells, SIGNOFF FAIL on setup (-1.6 ps on
        ``rob_head[2]``'s path) and on a missing record row; own checks and
        the cell check pass, 4 clock nets' wires changed (run 22 record).

@@ -32,6 +32,7 @@ Run    Commit   Stage reached    WNS (ps)  TNS (ps)   Hold      Overflow  DRC   
 20     6876c26  global route     0.0       0.0        +5.0      0         n/a    10,022     spare cells, trial before routing
 21     5616dac  sign-off         0.0       0.0        +3.3      0         0      8,933      revision A routed with spare cells
 22     dd85ba5  sign-off         0.0       0.0        +3.3      0         0      8,933      spares from synthesis, metal-only B tries
+23     3916473  sign-off         0.0       0.0        +3.3      0         0      8,937      tap buffers, metal-only B in rounds
 =====  =======  ===============  ========  =========  ========  ========  =====  =========  =====================================
 
 WNS and TNS of runs 03 to 05 are read on global-route parasitics at the end of
@@ -73,3 +74,6 @@ database.
 Run 22 is the flow of dd85ba5 with ``spares(enable)`` set (commit fd282d6 of
 a trial branch), from synthesis, read like run 17 on revision A; its
 metal-only revision B tries and the placement form on it are in its record.
+Run 23 is the flow of 3916473, which sets ``spares(enable)``, with run 22's
+checkpoints up to global placement (the same by content stamp); its
+metal-only revision B did not end in a database.
