@@ -10,10 +10,10 @@ source flow/settings.tcl
 # the held nets as special still and found none. Misses between two nets that
 # the change neither touches nor releases are revision A's and are not counted.
 #
-# Each miss on the change is repaired at its cause for the next round, which
-# maps and routes the change afresh (flow/eco_spares.tcl): a miss at a pin of
-# a spare that the change uses gives that spare up, so that the gate takes
-# another of its type; a miss against an untouched signal net releases that
+# Each miss on the change is repaired at its cause on this database, and the
+# next round routes the nets that the repairs unroute: a miss at a pin of a
+# spare that the change uses moves that spare's connections to the nearest
+# free spare of its type; a miss against an untouched signal net releases that
 # net into the route, where the router sees both nets as ordinary; any other
 # miss (against a clock or supply wire, or at a fixed cell's pin) blocks its
 # box on its layer, widened by metal(block_margin) um. After metal(rounds)
