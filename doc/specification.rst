@@ -554,8 +554,10 @@ against the register's output side and with two free sites (fill only) beyond
 its output. The change order reads the reorder head from the taps: each bit
 feeds three XORs, one in each slot's compare, and with those XORs on the
 register's own output its other paths lost 25 ps at SS (run 22). BUFx4 has the
-input load of BUFx2 (0.53 fF, about 4 ps on the register at about 8 ps per fF)
-and drives the three XORs about 20 ps faster. Repair must not put a buffer
+input load of BUFx2 (0.53 fF, about 4 ps on the register at about 8 ps per
+fF), but at the 6 fF that a tap drives it is the slowest size, and the accept
+path read +97.9 ps at SS on extraction with it (run 23), short of its bound.
+BUFx3 read 15.5 ps better at global route. Repair must not put a buffer
 between a tap and its register. Only the sources that the change reads are
 tapped.
 

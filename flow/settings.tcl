@@ -113,9 +113,10 @@ set spares(prefix) spare_
 # tap buffers
 # One tap on each register output that the metal-only change reads. BUFx4
 # has BUFx2's input load (0.53 fF, about 4 ps on the register at about 8 ps
-# per fF) and drives the three compare groups about 20 ps faster. Its
-# output side keeps tap_free_sites sites free: with one, a clock buffer's
-# input pin could stand 0.093 um from the tap's output pin.
+# per fF), but at the 6 fF that a tap drives it is the slowest size: the
+# accept path read +95.8 ps at global route with it and +111.3 ps with BUFx3
+# (run 23). Its output side keeps tap_free_sites sites free: with one, a
+# clock buffer's input pin could stand 0.093 um from the tap's output pin.
 set spares(tap_cell) BUFx4_ASAP7_75t_L
 set spares(tap_registers) {u_reorder_buffer.rob_head[0] u_reorder_buffer.rob_head[1] u_reorder_buffer.rob_head[2]
                            u_reorder_buffer.rob_head[3] u_reorder_buffer.rob_head[4] u_reorder_buffer.rob_head[5]
