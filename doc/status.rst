@@ -175,7 +175,8 @@ rest stand as follows.
        register and repairs each miss in place (another spare, a released
        neighbour or a blocked access point). Revision A with spares and taps
        reads SIGNOFF PASS (setup +20.6 ps at SS, hold +3.3 ps at FF, skew
-       41.5 ps, clock power 5.09 mW, 0.93% of the cell area). Revision B
+       41.5 ps, clock power 5.09 mW, 0.93% of the cell area), and its own
+       checks pass (port register window 35.2 / 30.1 / 28.3 ps). Revision B
        keeps setup at +20.6 ps, but its three rounds end with 19, 18 and 11
        corner spacing misses, and its accept path reads +97.9 ps against
        100 ps with BUFx4 taps, the slowest size at their 6 fF load (run 23

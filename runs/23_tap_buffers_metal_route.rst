@@ -82,8 +82,11 @@ scan link delay cells                  911                         919
 
 The five worst SS paths are lane bypass paths at +20.6 to +24.3 ps with 40.7
 to 45.9 ps of skew against them (``flow/worst_paths.tcl``). The own checks
-(scan shift, four-state reset, SLVT share, port-clock window) were not run on
-this build.
+pass on a copy of the final database (``make checks``): eight chains of 886
+flip-flops shift 2,709 cycles, the control outputs are known in 402 samples
+after reset, the SLVT share is 0%, and the port register window is 35.2,
+30.1 and 28.3 ps at SS, TT and FF (limit 53 ps; run 22: 26.0, 24.3 and
+25.4 ps).
 
 Metal-only route
 ================
@@ -147,8 +150,8 @@ What was not run
 ================
 
 Revision B's metal-only form has no 8_eco.odb and was not signed off. The
-placement form was not judged on this base. The own checks were not run on
-revision A, and ``runs/signoff.csv`` was not renewed. A ``make spare-trial``
+placement form was not judged on this base, and ``runs/signoff.csv`` was not
+renewed. A ``make spare-trial``
 started at 3 threads changed the content stamps of the first stages and ran
 scan, floorplan and power grid again before it was stopped; run 22's
 checkpoints and stamps were put back. A routing experiment beside the ECO

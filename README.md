@@ -67,7 +67,7 @@ Open:
 |---|---|
 | issue rate of long operations | multiply stream 1.80 per cycle in revision A and 1.50 in B, load stream 1.64 and 1.34 (*int_issue specification*, *Depth*); awaiting the performance architects' decision on revision B |
 | clock wires of revision B | the placement ECO's route changes the wires of 6 of the 1,310 clock nets (run 19 record). Sign-off's frozen clock tree compares cells, places and sinks only, and passes; `make check-eco-cells` compares the clock wires since release 1.1 and fails on the placement form, so `make signoff` and `make release` of main list it as a miss until the metal-only form replaces it |
-| spare cells and metal-only revision B (release 1.2) | on main behind `spares(enable)`, which is off. Revision A with spares and a BUFx4 tap on each reorder head register reads SIGNOFF PASS (run 23: setup +20.6 ps at SS, hold +3.3 ps at FF, skew 41.5 ps, clock power 5.09 mW, spares and taps 0.93% of the cell area). The metal-only revision B keeps setup at +20.6 ps with the taps, but its three route rounds end with 19, 18 and 11 corner spacing misses against held wires, and its accept path reads +97.9 ps against 100 ps, since BUFx4 is the slowest tap at the 6 fF that it drives (BUFx3 read 15.5 ps better in the trial). Release 1.2 not made; release 1.1 stays (run 23 record) |
+| spare cells and metal-only revision B (release 1.2) | on main behind `spares(enable)`, which is off. Revision A with spares and a BUFx4 tap on each reorder head register reads SIGNOFF PASS (run 23: setup +20.6 ps at SS, hold +3.3 ps at FF, skew 41.5 ps, clock power 5.09 mW, spares and taps 0.93% of the cell area, own checks pass with a port register window of 35.2 ps at SS). The metal-only revision B keeps setup at +20.6 ps with the taps, but its three route rounds end with 19, 18 and 11 corner spacing misses against held wires, and its accept path reads +97.9 ps against 100 ps, since BUFx4 is the slowest tap at the 6 fF that it drives (BUFx3 read 15.5 ps better in the trial). Release 1.2 not made; release 1.1 stays (run 23 record) |
 
 ## Test command
 
