@@ -19,30 +19,28 @@ scan_inputs         = $(B)/1_synth.v flow/scan.tcl
 floorplan_inputs    = $(B)/2_scan.odb flow/floorplan.tcl
 pdn_inputs          = $(B)/3_floorplan.odb flow/pdn.tcl
 global_place_inputs = $(B)/4_pdn.odb flow/global_place.tcl $(sort $(wildcard constraints/*.sdc))
-spares_inputs       = $(B)/5_1_global_place.odb flow/spares.tcl flow/eco_patch.tcl design.json
-place_inputs        = $(B)/5_2_spares.odb flow/place.tcl flow/taps.tcl flow/scan_stitch.tcl design.json $(sort $(wildcard constraints/*.sdc))
-cts_inputs          = $(B)/5_place.odb flow/cts.tcl flow/taps.tcl flow/clock_structure.tcl flow/clock_balance.tcl flow/scan_restitch.tcl flow/scan_enable_structure.tcl flow/scan_enable_report.tcl flow/corners.tcl $(sort $(wildcard constraints/*.sdc))
-global_route_inputs = $(B)/6_cts.odb flow/global_route.tcl flow/taps.tcl flow/clock_balance.tcl flow/scan_enable_report.tcl flow/corners.tcl $(sort $(wildcard constraints/*.sdc))
-detail_route_inputs = $(B)/7_global_route.odb flow/detail_route.tcl flow/taps.tcl flow/corners.tcl $(sort $(wildcard constraints/*.sdc))
-eco_inputs          = $(B)/8_detail_route.odb flow/eco.tcl flow/taps.tcl flow/eco_route.tcl flow/corners.tcl $(sort $(wildcard constraints/*.sdc))
-finish_inputs       = $(B)/8_eco.odb flow/finish.tcl flow/taps.tcl flow/gds.py flow/corners.tcl $(sort $(wildcard constraints/*.sdc))
+place_inputs        = $(B)/5_1_global_place.odb flow/place.tcl flow/scan_stitch.tcl design.json $(sort $(wildcard constraints/*.sdc))
+cts_inputs          = $(B)/5_place.odb flow/cts.tcl flow/clock_structure.tcl flow/clock_balance.tcl flow/scan_restitch.tcl flow/scan_enable_structure.tcl flow/scan_enable_report.tcl flow/corners.tcl $(sort $(wildcard constraints/*.sdc))
+global_route_inputs = $(B)/6_cts.odb flow/global_route.tcl flow/clock_balance.tcl flow/scan_enable_report.tcl flow/corners.tcl $(sort $(wildcard constraints/*.sdc))
+detail_route_inputs = $(B)/7_global_route.odb flow/detail_route.tcl flow/corners.tcl $(sort $(wildcard constraints/*.sdc))
+eco_inputs          = $(B)/8_detail_route.odb flow/eco.tcl flow/eco_route.tcl flow/corners.tcl $(sort $(wildcard constraints/*.sdc))
+finish_inputs       = $(B)/8_eco.odb flow/finish.tcl flow/gds.py flow/corners.tcl $(sort $(wildcard constraints/*.sdc))
 
 synth_settings        = design kit synthesis
 scan_settings         = design kit scan
 floorplan_settings    = design kit floorplan
 pdn_settings          = design kit pdn
 global_place_settings = design kit floorplan placement
-spares_settings       = design kit floorplan scan revision_b spares
-place_settings        = design kit floorplan scan placement spares
-cts_settings          = design kit scan placement clock_tree scan_enable spares
-global_route_settings = design kit placement clock_tree routing spares
+place_settings        = design kit floorplan scan placement
+cts_settings          = design kit scan placement clock_tree scan_enable
+global_route_settings = design kit placement clock_tree routing
 detail_route_settings = design kit placement clock_tree routing finish
 eco_settings          = design kit placement clock_tree routing finish eco
 finish_settings       = design kit placement clock_tree routing finish
 
-STAGES = synth scan floorplan pdn global_place spares place cts global_route detail_route eco finish
+STAGES = synth scan floorplan pdn global_place place cts global_route detail_route eco finish
 
-.PHONY: all synth scan floorplan pdn global_place spares place cts global_route detail_route eco finish check-floorplan check-floorplan-bad flow-check image image-routed image-clock spare-trial clock-report clock-leaf-report worst-paths hold-report scan-enable-report early views signoff signoff-a handoff clean FORCE
+.PHONY: all synth scan floorplan pdn global_place place cts global_route detail_route eco finish check-floorplan check-floorplan-bad flow-check image image-routed image-clock clock-report clock-leaf-report worst-paths hold-report scan-enable-report early views signoff signoff-a handoff clean FORCE
 
 all: place
 
@@ -51,7 +49,6 @@ scan: $(B)/2_scan.odb
 floorplan: $(B)/3_floorplan.odb
 pdn: $(B)/4_pdn.odb
 global_place: $(B)/5_1_global_place.odb
-spares: $(B)/5_2_spares.odb
 place: $(B)/5_place.odb
 cts: $(B)/6_cts.odb
 global_route: $(B)/7_global_route.odb
@@ -86,9 +83,6 @@ $(B)/4_pdn.odb: $(B)/pdn.inputs
 $(B)/5_1_global_place.odb: $(B)/global_place.inputs
 	$(MEASURE) $(B)/times.txt global_place $(OPENROAD) flow/global_place.tcl 2>&1 | tee $(B)/5_1_global_place.log
 
-$(B)/5_2_spares.odb: $(B)/spares.inputs
-	$(MEASURE) $(B)/times.txt spares $(OPENROAD) flow/spares.tcl 2>&1 | tee $(B)/5_2_spares.log
-
 $(B)/5_place.odb: $(B)/place.inputs
 	$(MEASURE) $(B)/times.txt place $(OPENROAD) flow/place.tcl 2>&1 | tee $(B)/5_place.log
 
@@ -113,11 +107,13 @@ $(B)/9_final.gds: $(B)/9_final.odb flow/gds.py
 	$(MEASURE) $(B)/times.txt gds klayout -zz -r flow/gds.py -rd def_file=$(B)/9_final.def -rd gds_file=$@ -rd top=$(DESIGN) 2>&1 | tee $(B)/9_final.gds.log
 
 # checks
-check-floorplan: $(B)/3_floorplan.odb $(B)/5_place.odb
+check-floorplan:
+	$(call built,$(B)/3_floorplan.odb $(B)/5_place.odb)
 	$(OPENROAD) flow/check_floorplan.tcl 2>&1 | tee $(B)/check_floorplan.log
 
 # The check must reject a placed design and settings with known faults.
-check-floorplan-bad: $(B)/5_place.odb
+check-floorplan-bad:
+	$(call built,$(B)/5_place.odb)
 	mkdir -p $(B)/tests
 	$(OPENROAD) tests/cases/floorplan_faults.tcl 2>&1 | tee $(B)/tests/floorplan_faults.log
 	if CHECK_PLACED=$(B)/tests/floorplan_faults.odb CHECK_SETTINGS=tests/cases/floorplan_faults_settings.tcl \
@@ -128,31 +124,27 @@ check-floorplan-bad: $(B)/5_place.odb
 	done < tests/cases/floorplan_faults.expected
 	echo "check_floorplan rejected every fault"
 
-flow-check: $(B)/5_place.odb
+flow-check:
+	$(call built,$(B)/5_place.odb)
 	$(OPENROAD) flow/check_flow.tcl 2>&1 | tee $(B)/check_flow.log
 
 image: $(B)/5_place.png
 
 image-routed: $(B)/9_final.png
 
-$(B)/9_final.png: $(B)/9_final.odb flow/image.py
+$(B)/9_final.png: FORCE
+	$(call built,$(B)/9_final.odb)
 	$(PYTHON) flow/image.py $(B)/9_final.def $@ routed
 
-$(B)/5_place.png: $(B)/5_place.odb flow/image.py
+$(B)/5_place.png: FORCE
+	$(call built,$(B)/5_place.odb)
 	$(PYTHON) flow/image.py $(B)/5_place.def $@
-
-# revision B mapped onto the spare cells of the global-route database and
-# timed there, before anything is routed
-spare-trial: $(B)/7_spare_trial.rpt
-
-$(B)/7_spare_trial.rpt: $(B)/7_global_route.odb flow/spare_trial.tcl flow/spare_map.tcl flow/eco_patch.tcl \
-                        flow/eco_route.tcl flow/corners.tcl $(sort $(wildcard constraints/*.sdc))
-	$(OPENROAD) flow/spare_trial.tcl 2>&1 | tee $(B)/7_spare_trial.log
 
 # core clock by tap on extracted wires, one corner a session
 clock-report: $(foreach corner,slow typical fast,$(B)/clock_report_$(corner).txt)
 
-$(B)/clock_report_%.txt: $(B)/9_final.odb flow/clock_report.tcl
+$(B)/clock_report_%.txt: FORCE
+	$(call built,$(B)/9_final.odb)
 	CORNER=$* $(OPENROAD) flow/clock_report.tcl 2>&1 | tee $(B)/clock_report_$*.log
 
 # core clock by leaf (ungated, port-register, gate clone, macro) with each
@@ -160,17 +152,20 @@ $(B)/clock_report_%.txt: $(B)/9_final.odb flow/clock_report.tcl
 # and at SS on placement estimates, one corner a session
 clock-leaf-report: $(foreach corner,slow typical fast,$(B)/clock_leaves_$(corner).csv) $(B)/clock_leaves_slow_placement.csv
 
-$(B)/clock_leaves_%_placement.csv: $(B)/9_final.odb flow/clock_leaf_report.tcl
+$(B)/clock_leaves_%_placement.csv: FORCE
+	$(call built,$(B)/9_final.odb)
 	CORNER=$* CLOCK_PARASITICS=placement CLOCK_LEAF_REPORT=$@ $(OPENROAD) flow/clock_leaf_report.tcl 2>&1 \
 	  | tee $(B)/clock_leaves_$*_placement.log
 
-$(B)/clock_leaves_%.csv: $(B)/9_final.odb flow/clock_leaf_report.tcl
+$(B)/clock_leaves_%.csv: FORCE
+	$(call built,$(B)/9_final.odb)
 	CORNER=$* CLOCK_LEAF_REPORT=$@ $(OPENROAD) flow/clock_leaf_report.tcl 2>&1 | tee $(B)/clock_leaves_$*.log
 
 # scan_en slews at three corners on global routes
 scan-enable-report: $(B)/scan_enable_report.txt
 
-$(B)/scan_enable_report.txt: $(B)/7_global_route.odb flow/scan_enable_read.tcl flow/scan_enable_report.tcl
+$(B)/scan_enable_report.txt: FORCE
+	$(call built,$(B)/7_global_route.odb)
 	$(OPENROAD) flow/scan_enable_read.tcl 2>&1 | tee $(B)/scan_enable_report.log
 	sed -n '/^scan_en distribution/,$$p' $(B)/scan_enable_report.log > $@
 
@@ -179,25 +174,29 @@ $(B)/scan_enable_report.txt: $(B)/7_global_route.odb flow/scan_enable_read.tcl f
 # each
 worst-paths: $(B)/worst_paths.txt
 
-$(B)/worst_paths.txt: $(B)/9_final.odb flow/worst_paths.tcl
+$(B)/worst_paths.txt: FORCE
+	$(call built,$(B)/9_final.odb)
 	$(OPENROAD) flow/worst_paths.tcl 2>&1 | tee $(B)/worst_paths.log
 	sed -n '/^worst setup paths/,$$p' $(B)/worst_paths.log > $@
 	test $$(grep -c '^[1-9]' $@) -ge 5 || { echo "worst-paths: fewer than five paths in $@"; exit 1; }
 
 hold-report: $(B)/hold_report.txt
 
-$(B)/hold_report.txt: $(B)/9_final.odb flow/hold_report.tcl
+$(B)/hold_report.txt: FORCE
+	$(call built,$(B)/9_final.odb)
 	$(OPENROAD) flow/hold_report.tcl 2>&1 | tee $(B)/hold_report.log
 	sed -n '/^hold and delay cells by cause/,$$p' $(B)/hold_report.log > $@
 	test -s $@
 
 image-clock: $(B)/9_final_clock.png
 
-$(B)/9_final_clock.png: $(B)/9_final.odb flow/clock_image.tcl flow/clock_image.py
-	CLOCK_DB=$< CLOCK_DUMP=$(B)/9_final_clock.txt $(OPENROAD) flow/clock_image.tcl
+$(B)/9_final_clock.png: FORCE
+	$(call built,$(B)/9_final.odb)
+	CLOCK_DB=$(B)/9_final.odb CLOCK_DUMP=$(B)/9_final_clock.txt $(OPENROAD) flow/clock_image.tcl
 	$(PYTHON) flow/clock_image.py $(B)/9_final_clock.txt $@
 
-early: $(B)/5_place.odb $(B)/views/fakeregfile_32x46.lib
+early: $(B)/views/fakeregfile_32x46.lib
+	$(call built,$(B)/5_place.odb)
 	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(NUM_THREADS) --early $(B)/5_place.odb --out build/signoff_early
 
 include checks/checks.mk

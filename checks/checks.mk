@@ -14,6 +14,13 @@ checks: check-scan-shift check-reset-xstate check-slvt check-port-clocks
 checks-bad: check-scan-shift-bad check-reset-xstate-bad check-slvt-bad check-port-clocks-bad \
             compare-views-bad manifest-bad
 
+# A check or report reads the database that exists and builds nothing: asked
+# for at another thread count, a stage's stamp would differ and the flow would
+# run again from there. A missing input fails.
+define built
+for file in $(1); do test -s $$file || { echo "$$file is missing: build it with its stage's target first"; exit 1; }; done
+endef
+
 # lines that a rejected input's log must hold
 define expect_lines
 while IFS= read -r line; do \
@@ -22,10 +29,12 @@ done < $(1)
 endef
 
 # scan shift
-check-scan-shift: $(CHECK_DATABASE)
+check-scan-shift:
+	$(call built,$(CHECK_DATABASE))
 	OPENROAD="$(OPENROAD)" checks/scan_shift.sh $(CHECK_DATABASE) $(CHECK_DIR)/scan_shift
 
-check-scan-shift-bad: $(CHECK_DATABASE)
+check-scan-shift-bad:
+	$(call built,$(CHECK_DATABASE))
 	mkdir -p $(B)/tests
 	CHECK_DATABASE=$(CHECK_DATABASE) CHECK_OUTPUT=$(B)/tests/scan_break.odb \
 	  $(OPENROAD) tests/cases/scan_break.tcl 2>&1 | tee $(B)/tests/scan_break.log
@@ -36,10 +45,12 @@ check-scan-shift-bad: $(CHECK_DATABASE)
 	echo "scan_shift rejected the broken chain"
 
 # four-state reset
-check-reset-xstate: $(CHECK_NETLIST)
+check-reset-xstate:
+	$(call built,$(CHECK_NETLIST))
 	checks/reset_xstate.sh $(CHECK_NETLIST) $(CHECK_DIR)/reset_xstate
 
-check-reset-xstate-bad: $(CHECK_NETLIST)
+check-reset-xstate-bad:
+	$(call built,$(CHECK_NETLIST))
 	mkdir -p $(B)/tests
 	CHECK_NETLIST=$(CHECK_NETLIST) CHECK_OUTPUT=$(B)/tests/reset_loss.v \
 	  $(OPENROAD) tests/cases/reset_loss.tcl 2>&1 | tee $(B)/tests/reset_loss.log
@@ -49,12 +60,14 @@ check-reset-xstate-bad: $(CHECK_NETLIST)
 	echo "reset_xstate rejected the register without reset"
 
 # slvt share
-check-slvt: $(CHECK_DATABASE)
+check-slvt:
+	$(call built,$(CHECK_DATABASE))
 	mkdir -p $(CHECK_DIR)
 	CHECK_DATABASE=$(CHECK_DATABASE) timeout $(CHECK_TIMEOUT) $(OPENROAD) checks/slvt_share.tcl 2>&1 \
 	  | tee $(CHECK_DIR)/slvt_share.log
 
-check-slvt-bad: $(CHECK_DATABASE)
+check-slvt-bad:
+	$(call built,$(CHECK_DATABASE))
 	mkdir -p $(B)/tests
 	CHECK_DATABASE=$(CHECK_DATABASE) CHECK_OUTPUT=$(B)/tests/slvt_swap.odb \
 	  $(OPENROAD) tests/cases/slvt_swap.tcl 2>&1 | tee $(B)/tests/slvt_swap.log
@@ -65,7 +78,8 @@ check-slvt-bad: $(CHECK_DATABASE)
 	echo "slvt_share rejected a third of the cells in SLVT"
 
 # clock arrival at port registers, one session for each corner
-check-port-clocks: $(CHECK_DATABASE)
+check-port-clocks:
+	$(call built,$(CHECK_DATABASE))
 	mkdir -p $(CHECK_DIR)
 	status=0; \
 	for corner in $(CHECK_CORNERS); do \
@@ -74,7 +88,8 @@ check-port-clocks: $(CHECK_DATABASE)
 	done; \
 	exit $$status
 
-check-port-clocks-bad: $(CHECK_DATABASE)
+check-port-clocks-bad:
+	$(call built,$(CHECK_DATABASE))
 	mkdir -p $(B)/tests
 	CHECK_DATABASE=$(CHECK_DATABASE) CHECK_OUTPUT=$(B)/tests/clock_delay.odb \
 	  $(OPENROAD) tests/cases/clock_delay.tcl 2>&1 | tee $(B)/tests/clock_delay.log

@@ -1,21 +1,5 @@
 set start $::env(CHECK_START)
 set final $::env(CHECK_DATABASE)
-# With CHECK_SIGNAL_WIRES set to 1 (the metal-only form), the wires of every
-# other net whose pins are the same in both databases are compared too.
-set signal_wires [expr {[info exists ::env(CHECK_SIGNAL_WIRES)] && $::env(CHECK_SIGNAL_WIRES) eq "1"}]
-# CHECK_RELEASED names a file of the signal nets that the metal-only route
-# released: their wires are listed, not compared, and a released clock or
-# supply net fails.
-set released {}
-if {[info exists ::env(CHECK_RELEASED)] && $::env(CHECK_RELEASED) ne ""} {
-  if {![file readable $::env(CHECK_RELEASED)]} {
-    puts "eco_frozen: FAIL no list of released nets $::env(CHECK_RELEASED)"
-    exit 1
-  }
-  set stream [open $::env(CHECK_RELEASED)]
-  set released [lmap line [split [string trim [read $stream]] \n] {expr {$line eq "" ? [continue] : $line}}]
-  close $stream
-}
 foreach file [list $start $final] {
   if {![file readable $file]} {
     puts "eco_frozen: FAIL no database $file"
@@ -133,23 +117,8 @@ proc frozen_objects {file {clock_names {}}} {
       dict incr clock_wires [list $name {*}$shape]
     }
   }
-  # other nets: pins and sorted shapes of each, when asked for
-  set signal_nets [dict create]
-  if {$::signal_wires} {
-    foreach net [$block getNets] {
-      if {[$net isSpecial] || [dict exists $clock_nets [$net getName]]} {
-        continue
-      }
-      set pins [lsort [concat \
-        [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}] \
-        [lmap bterm [$net getBTerms] {$bterm getName}]]]
-      set wire [$net getWire]
-      set shapes [expr {$wire eq "NULL" ? {} : [lsort [wire_shapes $wire]]}]
-      dict set signal_nets [$net getName] [list $pins $shapes]
-    }
-  }
   odb::dbDatabase_destroy $db
-  return [list $macros $wires $clock_nets $clock_wires $signal_nets]
+  return [list $macros $wires $clock_nets $clock_wires]
 }
 
 # shapes of one multiset that the other lacks, once per missing copy
@@ -164,8 +133,8 @@ proc missing_shapes {from to} {
   return [lsort $missing]
 }
 
-lassign [frozen_objects $start] start_macros start_wires start_clock_nets start_clock_wires start_signal_nets
-lassign [frozen_objects $final [dict keys $start_clock_nets]] final_macros final_wires final_clock_nets final_clock_wires final_signal_nets
+lassign [frozen_objects $start] start_macros start_wires start_clock_nets start_clock_wires
+lassign [frozen_objects $final [dict keys $start_clock_nets]] final_macros final_wires final_clock_nets final_clock_wires
 set misses {}
 
 # macro placement
@@ -233,49 +202,6 @@ if {[llength $changed]} {
   lappend misses "[llength $changed] clock nets with a changed wire, the first by name: [join [lrange $changed 0 9] {, }]"
 }
 
-# wires of the other nets
-# A net whose pins changed, or that is in one database only, is the change's
-# own and is counted, not compared.
-set signal_compared 0
-set signal_touched 0
-set signal_shapes 0
-foreach name $released {
-  if {[dict exists $start_clock_nets $name]} {
-    lappend misses "clock net $name is released"
-  } elseif {![dict exists $start_signal_nets $name]} {
-    lappend misses "released net $name is no signal net of the start"
-  }
-}
-if {$signal_wires} {
-  set moved {}
-  dict for {name state} $start_signal_nets {
-    lassign $state pins shapes
-    if {[lsearch -exact $released $name] >= 0} {
-      continue
-    }
-    if {![dict exists $final_signal_nets $name] || [lindex [dict get $final_signal_nets $name] 0] ne $pins} {
-      incr signal_touched
-      continue
-    }
-    incr signal_compared
-    incr signal_shapes [llength $shapes]
-    if {[lindex [dict get $final_signal_nets $name] 1] ne $shapes} {
-      lappend moved $name
-    }
-  }
-  foreach name [lrange [lsort $moved] 0 9] {
-    lassign [dict get $start_signal_nets $name] - before
-    lassign [dict get $final_signal_nets $name] - after
-    lappend misses "wire of net $name changed with its pins kept ([llength $before] shapes before, [llength $after] after)"
-  }
-  if {[llength $moved]} {
-    lappend misses "[llength $moved] nets with their pins kept have a changed wire"
-  }
-  if {!$signal_shapes} {
-    lappend misses "the start holds no other net's wire"
-  }
-}
-
 # An empty comparison proves nothing.
 if {![dict size $start_macros]} {
   lappend misses "the start holds no macro"
@@ -288,10 +214,6 @@ if {!$start_clock_shapes} {
 }
 
 puts "eco_frozen: [dict size $start_macros] macros, [dict size $start_wires] supply shapes, [dict size $start_clock_nets] clock nets and $start_clock_shapes clock shapes of $start compared with $final"
-if {$signal_wires} {
-  puts "eco_frozen: $signal_compared other nets with their pins kept and $signal_shapes shapes compared, $signal_touched nets with changed pins not compared"
-  puts "eco_frozen: [llength $released] released nets not compared: [join $released {, }]"
-}
 foreach miss $misses {
   puts "eco_frozen: FAIL $miss"
 }

@@ -54,8 +54,6 @@ proc chain_loads {net} {
         lappend found [list flop $inst $inversions]
       } elseif {$pin eq "D" && [regexp {^D[HL]L} $master]} {
         lappend found [list latch $inst $inversions]
-      } elseif {[$inst findITerm Y] ne "NULL" && [[$inst findITerm Y] getNet] eq "NULL"} {
-        continue
       } elseif {[regexp {^(BUF|HB)} $master]} {
         lappend nets [list [[$inst findITerm Y] getNet] $inversions]
       } elseif {[regexp {^INV} $master]} {

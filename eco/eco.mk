@@ -71,7 +71,7 @@ revision-b-bench: $(REVISION_B)/design.json
 revision_b_stages          = eco finish
 revision_b_eco_inputs      = $(B)/9_final.odb flow/eco_revision_b.tcl flow/eco_patch.tcl flow/eco_route.tcl flow/corners.tcl \
                              $(sort $(wildcard constraints/*.sdc))
-revision_b_finish_inputs   = $(REVISION_B)/8_eco.odb flow/finish.tcl flow/taps.tcl flow/gds.py flow/corners.tcl \
+revision_b_finish_inputs   = $(REVISION_B)/8_eco.odb flow/finish.tcl flow/gds.py flow/corners.tcl \
                              $(sort $(wildcard constraints/*.sdc))
 revision_b_eco_settings    = design kit placement clock_tree routing finish eco revision_b
 revision_b_finish_settings = design kit placement clock_tree routing finish
@@ -105,12 +105,14 @@ $(REVISION_B)/9_final.gds: $(REVISION_B)/9_final.odb flow/gds.py
 # session each with the slow corner alone
 revision-b-accept: $(REVISION_B)/accept_path_a.rpt $(REVISION_B)/accept_path_b.rpt
 
-$(REVISION_B)/accept_path_a.rpt: $(B)/9_final.odb $(REVISION_B)/8_eco.accept flow/accept_path.tcl
-	ACCEPT_REVISION=a ACCEPT_DATABASE=$< ACCEPT_PINS=$(REVISION_B)/8_eco.accept ACCEPT_REPORT=$@ \
+$(REVISION_B)/accept_path_a.rpt: FORCE
+	$(call built,$(B)/9_final.odb $(REVISION_B)/8_eco.accept)
+	ACCEPT_REVISION=a ACCEPT_DATABASE=$(B)/9_final.odb ACCEPT_PINS=$(REVISION_B)/8_eco.accept ACCEPT_REPORT=$@ \
 	  $(OPENROAD) flow/accept_path.tcl 2>&1 | tee $(REVISION_B)/accept_path_a.log
 
-$(REVISION_B)/accept_path_b.rpt: $(REVISION_B)/9_final.odb $(REVISION_B)/8_eco.accept flow/accept_path.tcl
-	ACCEPT_REVISION=b ACCEPT_DATABASE=$< ACCEPT_PINS=$(REVISION_B)/8_eco.accept ACCEPT_REPORT=$@ \
+$(REVISION_B)/accept_path_b.rpt: FORCE
+	$(call built,$(REVISION_B)/9_final.odb $(REVISION_B)/8_eco.accept)
+	ACCEPT_REVISION=b ACCEPT_DATABASE=$(REVISION_B)/9_final.odb ACCEPT_PINS=$(REVISION_B)/8_eco.accept ACCEPT_REPORT=$@ \
 	  $(OPENROAD) flow/accept_path.tcl 2>&1 | tee $(REVISION_B)/accept_path_b.log
 
 # cells added and moved by the ECO, and the macros, supply wires and clock wires
@@ -144,107 +146,3 @@ check-eco-cells-bad:
 	  $(call expect_lines,tests/cases/eco_frozen_$$fault.expected,$(REVISION_B)/tests/eco_frozen_$$fault.log,eco_frozen $$fault); \
 	done
 	echo "eco_frozen rejected a moved macro, a moved strap and a moved clock wire"
-
-# metal-only change on revision A's spare cells
-# Revision B's patch is mapped onto the spares of revision A's final
-# database, with no cell added, removed or moved, and only the touched nets
-# routed again while every other wire is held.
-REVISION_B_METAL      = $(dir $(B))$(DESIGN)_b_metal
-metal_stages          = eco finish
-metal_eco_inputs      = $(B)/9_final.odb $(B)/9_final.spef flow/eco_spares.tcl flow/eco_spares_route.tcl flow/eco_spares_check.tcl flow/spare_map.tcl flow/eco_patch.tcl flow/wire_hold.tcl \
-                        flow/eco_route.tcl flow/corners.tcl $(sort $(wildcard constraints/*.sdc))
-metal_finish_inputs   = $(REVISION_B_METAL)/8_eco.odb flow/finish.tcl flow/taps.tcl flow/gds.py flow/corners.tcl \
-                        $(sort $(wildcard constraints/*.sdc))
-metal_eco_settings    = design kit placement clock_tree routing finish eco revision_b spares metal
-metal_finish_settings = design kit placement clock_tree routing finish
-
-.PHONY: revision-b-metal
-
-revision-b-metal: $(REVISION_B_METAL)/9_final.gds
-
-$(foreach stage,$(metal_stages),$(eval $(REVISION_B_METAL)/$(stage).inputs: $(metal_$(stage)_inputs)))
-$(metal_stages:%=$(REVISION_B_METAL)/%.inputs): $(REVISION_B_METAL)/%.inputs: flow/settings.tcl flow/config.mk FORCE
-	@mkdir -p $(@D)
-	@{ echo "threads $(if $(filter eco,$*),$(ROUTE_THREADS),$(NUM_THREADS))"; \
-	   echo 'source flow/settings.tcl; foreach group {$(metal_$*_settings)} { foreach key [lsort [array names $$group]] { puts "$$group\($$key\) [set $${group}($$key)]" } }' | tclsh; \
-	   sha256sum $(metal_$*_inputs); } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "revision B metal-only $*: inputs changed"; fi
-
-# The change is mapped once. Each round routes the nets without wires and
-# checks the route, each in a session of its own: the route reads a DEF, and
-# the check reads the routed database with every wire in place and writes the
-# next round's DEF after its repairs. The loop ends when the check writes
-# 8_eco.odb, and the check stops it after metal(rounds).
-$(REVISION_B_METAL)/8_eco.odb: $(REVISION_B_METAL)/eco.inputs
-	METAL_ROUND=0 REVISION_B=$(REVISION_B_METAL) $(MEASURE) $(REVISION_B_METAL)/times.txt eco_map \
-	  $(OPENROAD) flow/eco_spares.tcl 2>&1 | tee $(REVISION_B_METAL)/8_eco_map.log
-	round=0; while :; do \
-	  METAL_ROUND=$$round REVISION_B=$(REVISION_B_METAL) $(MEASURE) $(REVISION_B_METAL)/times.txt eco_route_$$round \
-	    $(OPENROAD_ROUTE) flow/eco_spares_route.tcl 2>&1 | tee $(REVISION_B_METAL)/8_eco_route_$$round.log; \
-	  METAL_ROUND=$$round REVISION_B=$(REVISION_B_METAL) $(MEASURE) $(REVISION_B_METAL)/times.txt eco_check_$$round \
-	    $(OPENROAD) flow/eco_spares_check.tcl 2>&1 | tee $(REVISION_B_METAL)/8_eco_check_$$round.log; \
-	  if test -f $@; then break; fi; \
-	  test -f $(REVISION_B_METAL)/8_eco.round.def; \
-	  round=$$((round + 1)); \
-	done
-
-$(REVISION_B_METAL)/8_eco.cells $(REVISION_B_METAL)/8_eco.accept $(REVISION_B_METAL)/8_eco.map: $(REVISION_B_METAL)/8_eco.odb
-
-$(REVISION_B_METAL)/9_final.odb: $(REVISION_B_METAL)/finish.inputs
-	BUILD_DIR=$(REVISION_B_METAL) $(MEASURE) $(REVISION_B_METAL)/times.txt finish $(OPENROAD) flow/finish.tcl 2>&1 \
-	  | tee $(REVISION_B_METAL)/9_final.log
-
-$(REVISION_B_METAL)/9_final.def $(REVISION_B_METAL)/9_final.v $(REVISION_B_METAL)/9_final.spef: $(REVISION_B_METAL)/9_final.odb
-
-$(REVISION_B_METAL)/9_final.gds: $(REVISION_B_METAL)/9_final.odb flow/gds.py
-	$(MEASURE) $(REVISION_B_METAL)/times.txt gds klayout -zz -r flow/gds.py -rd def_file=$(REVISION_B_METAL)/9_final.def \
-	  -rd gds_file=$@ -rd top=$(DESIGN) 2>&1 | tee $(REVISION_B_METAL)/9_final.gds.log
-
-# accept path of both revisions at SS on the finish stage's extraction, with
-# the metal-only form of revision B
-.PHONY: revision-b-metal-accept
-
-revision-b-metal-accept: $(REVISION_B_METAL)/accept_path_a.rpt $(REVISION_B_METAL)/accept_path_b.rpt
-
-$(REVISION_B_METAL)/accept_path_a.rpt: $(B)/9_final.odb $(REVISION_B_METAL)/8_eco.accept flow/accept_path.tcl
-	ACCEPT_REVISION=a ACCEPT_DATABASE=$< ACCEPT_PINS=$(REVISION_B_METAL)/8_eco.accept ACCEPT_REPORT=$@ \
-	  $(OPENROAD) flow/accept_path.tcl 2>&1 | tee $(REVISION_B_METAL)/accept_path_a.log
-
-$(REVISION_B_METAL)/accept_path_b.rpt: $(REVISION_B_METAL)/9_final.odb $(REVISION_B_METAL)/8_eco.accept flow/accept_path.tcl
-	ACCEPT_REVISION=b ACCEPT_DATABASE=$< ACCEPT_PINS=$(REVISION_B_METAL)/8_eco.accept ACCEPT_REPORT=$@ \
-	  $(OPENROAD) flow/accept_path.tcl 2>&1 | tee $(REVISION_B_METAL)/accept_path_b.log
-
-# no cell added or moved, and the macros, supply wires and clock wires of
-# revision A kept, and the wires of every net whose pins the change kept
-.PHONY: check-eco-metal check-eco-metal-bad
-
-check-eco-metal:
-	status=0; \
-	tclsh checks/eco_cells.tcl $(REVISION_B_METAL)/8_eco.cells 0 $(ECO_MACROS) || status=1; \
-	CHECK_START=$(B)/9_final.odb CHECK_DATABASE=$(REVISION_B_METAL)/9_final.odb CHECK_SIGNAL_WIRES=1 \
-	  CHECK_RELEASED=$(REVISION_B_METAL)/8_eco.released \
-	  $(OPENROAD) checks/eco_frozen.tcl 2>&1 | tee $(REVISION_B_METAL)/eco_frozen.log || status=1; \
-	exit $$status
-
-# The same comparison on a copy of revision B with one wire of a net whose
-# pins the change kept moved by 0.036 um must fail, and so must the route's
-# list of released nets with a clock net added.
-check-eco-metal-bad:
-	mkdir -p $(REVISION_B_METAL)/tests
-	CHECK_DATABASE=$(REVISION_B_METAL)/9_final.odb CHECK_OUTPUT_MACRO=$(REVISION_B_METAL)/tests/eco_frozen_macro.odb \
-	  CHECK_OUTPUT_STRAP=$(REVISION_B_METAL)/tests/eco_frozen_strap.odb \
-	  CHECK_OUTPUT_CLOCK=$(REVISION_B_METAL)/tests/eco_frozen_clock.odb \
-	  CHECK_OUTPUT_SIGNAL=$(REVISION_B_METAL)/tests/eco_frozen_signal.odb \
-	  $(OPENROAD) tests/cases/eco_frozen_faults.tcl 2>&1 | tee $(REVISION_B_METAL)/tests/eco_frozen_faults.log
-	if CHECK_START=$(B)/9_final.odb CHECK_DATABASE=$(REVISION_B_METAL)/tests/eco_frozen_signal.odb CHECK_SIGNAL_WIRES=1 \
-	   $(OPENROAD) checks/eco_frozen.tcl > $(REVISION_B_METAL)/tests/eco_frozen_signal.log 2>&1; then \
-	  echo "eco_frozen passed the signal wire fault"; exit 1; fi
-	$(call expect_lines,tests/cases/eco_frozen_signal.expected,$(REVISION_B_METAL)/tests/eco_frozen_signal.log,eco_frozen signal)
-	echo "eco_frozen rejected a moved wire of a net that the change does not touch"
-	{ cat $(REVISION_B_METAL)/8_eco.released; echo cfg_clk; } > $(REVISION_B_METAL)/tests/released_clock.txt
-	if CHECK_START=$(B)/9_final.odb CHECK_DATABASE=$(REVISION_B_METAL)/9_final.odb CHECK_SIGNAL_WIRES=1 \
-	   CHECK_RELEASED=$(REVISION_B_METAL)/tests/released_clock.txt \
-	   $(OPENROAD) checks/eco_frozen.tcl > $(REVISION_B_METAL)/tests/eco_frozen_released.log 2>&1; then \
-	  echo "eco_frozen passed a released clock net"; exit 1; fi
-	$(call expect_lines,tests/cases/eco_frozen_released.expected,$(REVISION_B_METAL)/tests/eco_frozen_released.log,eco_frozen released)
-	echo "eco_frozen rejected a released clock net"

@@ -99,7 +99,6 @@ proc tap_of {x} {
 # sinks of the core clock
 set clock_net [[$block findBTerm clk] getNet]
 set ungated {}
-set spare_flops {}
 set gates {}
 set macro_pins [dict create]
 foreach iterm [$clock_net getITerms] {
@@ -110,9 +109,6 @@ foreach iterm [$clock_net getITerms] {
     dict lappend macro_pins $inst $iterm
   } elseif {[string match ICG* [$master getName]]} {
     lappend gates $inst
-  } elseif {[[$inst findITerm CLK] getNet] eq $clock_net && [$inst findITerm SI] ne "NULL"
-            && [string match $spares(prefix)* [string map {\\ ""} [$inst getName]]]} {
-    lappend spare_flops [list $iterm $x $y]
   } elseif {[[$inst findITerm CLK] getNet] eq $clock_net && [$inst findITerm SI] ne "NULL"} {
     lappend ungated [list $iterm $x $y]
   } else {
@@ -138,27 +134,6 @@ for {set tap 0} {$tap < $clock_tree(taps)} {incr tap} {
     }
   }
 }
-# Spare flops join the nearest buffer leaf, so that they add no leaf.
-set leaf_centres [lmap leaf $leaves {centroid [lindex $leaf 3]}]
-foreach item $spare_flops {
-  set best -1
-  set best_distance 0
-  set index 0
-  foreach centre $leaf_centres {
-    set distance [expr {abs([lindex $centre 0] - [lindex $item 1]) + abs([lindex $centre 1] - [lindex $item 2])}]
-    if {$best < 0 || $distance < $best_distance} {
-      set best $index
-      set best_distance $distance
-    }
-    incr index
-  }
-  if {$best < 0} {
-    error "no buffer leaf for the spare flop [[[lindex $item 0] getInst] getName]"
-  }
-  lset leaves $best 3 [concat [lindex $leaves $best 3] [list $item]]
-}
-puts "spare flops on buffer leaves: [llength $spare_flops]"
-
 # A gate's registers are grouped tap by tap (gate_grouping tap), or over the
 # whole strip with each group on the tap of its centroid (strip), so that a
 # tap edge leaves no remnant group of one register.

@@ -1,5 +1,4 @@
 source flow/settings.tcl
-source flow/taps.tcl
 
 read_db $design(build)/5_place.odb
 set block [ord::get_db_block]
@@ -268,7 +267,6 @@ source flow/scan_enable_structure.tcl
 # The clones load the enables, which get their buffers here.
 estimate_parasitics -placement
 repair_design
-taps_check $block "clock tree repair_design"
 detailed_placement
 estimate_parasitics -placement
 
@@ -321,7 +319,6 @@ estimate_parasitics -placement
 read_sdc $design(sdc)
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $clock_tree(setup_margin) -max_passes $clock_tree(repair_passes)
-taps_check $block "clock tree repair_timing -setup"
 
 # scan chains by leaf
 source flow/scan_restitch.tcl
@@ -375,7 +372,6 @@ puts "scan links between leaves with delay cells: $links links, $link_cells cell
 # hold repair
 estimate_parasitics -placement
 repair_timing -hold -hold_margin $clock_tree(hold_margin)
-taps_check $block "clock tree repair_timing -hold"
 detailed_placement
 
 # Legalizing the repairs moves registers, so the gate leaves are checked
@@ -412,7 +408,6 @@ if {$clock_tree(balance) eq "mean"} {
   utl::teeFileEnd
   estimate_parasitics -placement
   repair_timing -hold -hold_margin $clock_tree(hold_margin)
-  taps_check $block "clock tree repair_timing -hold after the balance"
   detailed_placement
 }
 global_connect

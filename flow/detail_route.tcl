@@ -1,5 +1,4 @@
 source flow/settings.tcl
-source flow/taps.tcl
 
 read_db $design(build)/7_global_route.odb
 set block [ord::get_db_block]
@@ -11,9 +10,6 @@ read_sdc $design(sdc)
 # fill
 # Filler and decap cells go in ahead of the router, so that its own checks
 # count their rails and outlines.
-# The taps' free sites take fill here, and check_placement counts fill under a
-# blockage as off the rows.
-taps_free_remove $block
 filler_placement $finish(fill_cells)
 global_connect
 check_placement -verbose

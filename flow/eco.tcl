@@ -1,5 +1,4 @@
 source flow/settings.tcl
-source flow/taps.tcl
 if {[info exists ::env(ECO_SETTINGS)]} {
   source $::env(ECO_SETTINGS)
 }
@@ -119,7 +118,6 @@ while {$repair && $round < $eco(rounds)} {
 
   # incremental global route
   remove_fillers
-  taps_free_create $block
   lassign [snapshot] cells_before nets_before
   foreach {layer adjustment} $placement(layer_adjustment) {
     set_global_routing_layer_adjustment $layer $adjustment
@@ -216,7 +214,6 @@ while {$repair && $round < $eco(rounds)} {
   # cloning.
   repair_timing -setup -setup_margin $eco(setup_margin) -max_passes $routing(repair_passes) -skip_buffering -skip_buffer_removal
   repair_timing -hold -hold_margin $eco(hold_margin)
-  taps_check $block "ECO round $round repairs"
 
   # legalization
   # Every cell that the round left alone is locked, so that only new and
@@ -272,7 +269,6 @@ while {$repair && $round < $eco(rounds)} {
   # Filler and decap cells go back ahead of the detailed route, as in the
   # routing stage, so that the router checks against them. global_connect
   # also ties the new cells' supply pins, which the repair leaves open.
-  taps_free_remove $block
   filler_placement $finish(fill_cells)
   global_connect
   check_placement -verbose

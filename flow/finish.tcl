@@ -1,5 +1,4 @@
 source flow/settings.tcl
-source flow/taps.tcl
 
 read_db $design(build)/8_eco.odb
 set block [ord::get_db_block]
@@ -12,12 +11,9 @@ if {[info exists ::env(FINISH_SDC)]} {
 }
 
 # fill check
-# The taps' free sites are kept from placement until here.
-taps_free_remove $block
 filler_placement $finish(fill_cells)
 global_connect
 check_placement -verbose
-taps_report $block 0
 
 # net names
 # Verilog gives a module's instances and nets one name space.

@@ -1,5 +1,4 @@
 source flow/settings.tcl
-source flow/taps.tcl
 
 read_db $design(build)/6_cts.odb
 set block [ord::get_db_block]
@@ -52,10 +51,8 @@ utl::teeFileEnd
 repair_design -slew_margin $routing(slew_margin) -cap_margin $routing(cap_margin)
 repair_timing -setup -setup_margin $routing(setup_margin) -max_passes $routing(repair_passes)
 repair_timing -hold -hold_margin $routing(hold_margin)
-taps_check $block "global route repairs"
 global_route -start_incremental
 detailed_placement
-taps_pair $block
 global_connect
 global_route -end_incremental -verbose -congestion_report_file $design(build)/7_global_route.congestion.rpt
 

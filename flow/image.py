@@ -6,15 +6,12 @@ import klayout.db as db
 import klayout.lay as lay
 
 platform = os.environ["PLATFORM_DIR"]
-# python flow/image.py DEF PNG [routed] [spares] [used=MAP] [width=PIXELS]
+# python flow/image.py DEF PNG [routed] [width=PIXELS]
 def_file, png_file = sys.argv[1:3]
 words = sys.argv[3:]
 routed = "routed" in words
-marked = "spares" in words
-used_file = next((word[5:] for word in words if word.startswith("used=")), None)
 image_width = int(next((word[6:] for word in words if word.startswith("width=")), 2400))
 macro = "fakeregfile_32x46"
-spare_prefix = "spare_"
 
 options = db.LoadLayoutOptions()
 config = options.lefdef_config
@@ -36,7 +33,6 @@ config.produce_obstructions = False
 config.produce_via_geometry = False
 config.produce_routing = routed
 config.produce_special_routing = False
-config.instance_property_name = "name"
 
 view = lay.LayoutView()
 view.load_layout(def_file, options, True)
@@ -56,36 +52,6 @@ for instance in top.each_inst():
     if name in sizes:
         body = sizes[name].transformed(instance.dcplx_trans)
         top.shapes(macros if name == macro else cells).insert(body)
-
-# spare groups framed, used spares filled
-# A group is named by its cells' names without their last field.
-used = set()
-if used_file:
-    for line in open(used_file):
-        fields = line.split()
-        if len(fields) >= 3:
-            used.add(fields[2])
-if marked or used:
-    groups = {}
-    used_layer = layout.layer(205, 0)
-    for instance in top.each_inst():
-        name = instance.property("name")
-        if not name or not str(name).startswith(spare_prefix):
-            continue
-        name = str(name).replace("\\", "")
-        body = sizes[instance.cell.name].transformed(instance.dcplx_trans)
-        group = name.rsplit("_", 1)[0]
-        groups[group] = groups.get(group, db.DBox()) + body
-        if name in used:
-            top.shapes(used_layer).insert(body.enlarged(0.6, 0.6))
-    missing = used - {str(instance.property("name")).replace("\\", "") for instance in top.each_inst()}
-    if missing:
-        sys.exit(f"image: {len(missing)} used spares not in {def_file}, the first {sorted(missing)[0]}")
-    if marked:
-        group_layer = layout.layer(204, 0)
-        for box in groups.values():
-            top.shapes(group_layer).insert(box.enlarged(0.8, 0.8))
-        print(f"image: {len(groups)} spare groups, {len(used)} used spares")
 
 # die
 die = layout.layer(203, 0)
@@ -133,19 +99,6 @@ if routed:
                 properties.dither_pattern = 0
                 properties.width = 1
                 view.insert_layer(view.end_layers(), properties)
-
-# spare marks, on top of the wires
-for (number, datatype), fill, frame, pattern, width in [((204, 0), 0xff9000, 0xff9000, 1, 3), ((205, 0), 0x000000, 0x000000, 0, 1)]:
-    index = layout.find_layer(number, datatype)
-    if index is None:
-        continue
-    properties = lay.LayerPropertiesNode()
-    properties.source = f"{number}/{datatype}@1"
-    properties.fill_color = fill
-    properties.frame_color = frame
-    properties.dither_pattern = pattern
-    properties.width = width
-    view.insert_layer(view.end_layers(), properties)
 
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")

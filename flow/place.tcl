@@ -1,10 +1,9 @@
 source flow/settings.tcl
-source flow/taps.tcl
 
 # Stitching and repair start in a session of their own. In the session of the
 # timing-driven global placement, OpenSTA kept stale pins from the resizer's
 # edits and crashed (signal 11) once the chains were stitched.
-read_db $design(build)/5_2_spares.odb
+read_db $design(build)/5_1_global_place.odb
 source $kit(dir)/liberty_suppressions.tcl
 foreach lib $kit(libs_SS) {
   read_liberty $lib
@@ -56,7 +55,6 @@ puts "port buffers placed at their pins: $port_buffers"
 # electrical repair
 estimate_parasitics -placement
 repair_design
-taps_check $block "placement repair_design"
 set_case_analysis 0 [get_ports $scan(enable)]
 global_connect
 
@@ -114,11 +112,9 @@ detailed_placement
 # (GRT-0229), in the same session and in a new one.
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $placement(setup_margin) -max_passes $placement(repair_passes)
-taps_check $block "placement repair_timing"
 global_connect
 detailed_placement
 optimize_mirroring
-taps_pair $block
 check_placement -verbose
 
 # reports at the slow corner, placement parasitics

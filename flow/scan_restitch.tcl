@@ -61,7 +61,7 @@ proc scan_sinks {net} {
     set pin [[$iterm getMTerm] getName]
     if {$pin eq "SI" || ($pin eq "D" && [string match DLL* [[$inst getMaster] getName]])} {
       lappend found $iterm
-    } elseif {[buffer_like $inst] && [[$inst findITerm Y] getNet] ne "NULL"} {
+    } elseif {[buffer_like $inst]} {
       set found [concat $found [scan_sinks [[$inst findITerm Y] getNet]]]
     }
   }
@@ -303,15 +303,13 @@ dict for {chain order} $new_order {
 }
 
 # buffers left without loads
-# Spare buffers are dont_touch and stay.
 set removed 0
 set again 1
 while {$again} {
   set again 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock] || [$inst isDoNotTouch] || [$inst findITerm Y] eq "NULL" || [llength [single_input $inst]] != 1
-        || ![string match BUF* [$master getName]]} {
+    if {[$master isBlock] || [$inst findITerm Y] eq "NULL" || [llength [single_input $inst]] != 1 || ![string match BUF* [$master getName]]} {
       continue
     }
     set net [[$inst findITerm Y] getNet]

@@ -85,61 +85,6 @@ set placement(min_layer) M2
 set placement(max_layer) M7
 set placement(layer_adjustment) {M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.1 M7 0.1}
 
-# spare cells
-# A group is the set that a later metal-only change can draw on anywhere.
-# The head-side groups hold revision B's change order in its own cell types
-# at the drives of the placement ECO: mapped onto two-input x1 types, its
-# accept path read +35.2 ps at SS on global routes (run 20). patch counts
-# those cells, and the head side holds margin times as many. Groups stand
-# every grid_pitch um in grid_rows rows, none over a macro or within
-# channel_clearance um of one.
-set spares(enable) 0
-set spares(group) {INVx1_ASAP7_75t_L 2 NAND2x1_ASAP7_75t_L 2 NOR2x1_ASAP7_75t_L 2 XOR2x1_ASAP7_75t_L 2
-                   AOI22x1_ASAP7_75t_L 1 OAI21x1_ASAP7_75t_L 1 AO21x1_ASAP7_75t_L 1 BUFx2_ASAP7_75t_L 1
-                   SDFHx1_ASAP7_75t_L 1}
-set spares(compare_group) {XOR2x2_ASAP7_75t_L 3}
-set spares(reduction_group) {OR4x2_ASAP7_75t_L 2 OR3x2_ASAP7_75t_L 2 NOR3x2_ASAP7_75t_L 2}
-set spares(accept_extra) {AO21x2_ASAP7_75t_L 2 OR3x2_ASAP7_75t_L 2}
-set spares(patch) {XOR2x2_ASAP7_75t_L 21 OR4x2_ASAP7_75t_L 3 OR3x2_ASAP7_75t_L 4 NOR3x2_ASAP7_75t_L 3
-                   OA21x2_ASAP7_75t_L 1 AO22x2_ASAP7_75t_L 1 AO211x2_ASAP7_75t_L 1 AO21x2_ASAP7_75t_L 1}
-set spares(margin) 1.5
-set spares(grid_pitch) 20
-set spares(grid_rows) 3
-set spares(channel_clearance) 2.4
-set spares(accept_depth) 3
-set spares(max_share) 0.02
-set spares(prefix) spare_
-
-# tap buffers
-# One tap on each register output that the metal-only change reads. BUFx4
-# has BUFx2's input load (0.53 fF, about 4 ps on the register at about 8 ps
-# per fF), but at the 6 fF that a tap drives it is the slowest size: the
-# accept path read +95.8 ps at global route with it and +111.3 ps with BUFx3
-# (run 23). Its output side keeps tap_free_sites sites free: with one, a
-# clock buffer's input pin could stand 0.093 um from the tap's output pin.
-set spares(tap_cell) BUFx4_ASAP7_75t_L
-set spares(tap_registers) {u_reorder_buffer.rob_head[0] u_reorder_buffer.rob_head[1] u_reorder_buffer.rob_head[2]
-                           u_reorder_buffer.rob_head[3] u_reorder_buffer.rob_head[4] u_reorder_buffer.rob_head[5]
-                           u_reorder_buffer.rob_head[6]}
-set spares(tap_free_sites) 2
-
-# metal-only change on the spares
-# A compare source without a tap whose register output has less setup slack
-# than tap_slack (ps, at SS) feeds the change's XORs from a buffered copy
-# (flow/spare_map.tcl). The route runs in at most rounds rounds, each with
-# end_iteration router passes. A miss of the router's check on a touched
-# net maps its spare end to another spare, releases the untouched signal
-# net on its other side (at most release_limit a round), or blocks the
-# access point at a fixed pin, widened by block_margin um
-# (flow/eco_spares_check.tcl). The spare trial times each of
-# tap_trial_cells on the taps.
-set metal(tap_slack) 60
-set metal(block_margin) 0.04
-set metal(rounds) 3
-set metal(end_iteration) 12
-set metal(release_limit) 12
-set metal(tap_trial_cells) {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L}
-
 # clock tree
 set clock_tree(corners) {slow fast}
 set clock_tree(wire_layer) M5

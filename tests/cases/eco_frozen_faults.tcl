@@ -170,6 +170,3 @@ proc move_segment {block clock output} {
 }
 
 move_segment $block 1 $::env(CHECK_OUTPUT_CLOCK)
-if {[info exists ::env(CHECK_OUTPUT_SIGNAL)]} {
-  move_segment $block 0 $::env(CHECK_OUTPUT_SIGNAL)
-}
