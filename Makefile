@@ -40,7 +40,7 @@ finish_settings       = design kit placement clock_tree routing finish
 
 STAGES = synth scan floorplan pdn global_place place cts global_route detail_route eco finish
 
-.PHONY: all synth scan floorplan pdn global_place place cts global_route detail_route eco finish check-floorplan check-floorplan-bad flow-check image image-routed image-clock clock-report clock-leaf-report worst-paths hold-report scan-enable-report early views signoff signoff-a handoff clean FORCE
+.PHONY: all synth scan floorplan pdn global_place place cts global_route detail_route eco finish check-floorplan check-floorplan-bad flow-check image image-routed image-clock clock-report clock-leaf-report worst-paths hold-report clock-clear-report scan-enable-report early views signoff signoff-a handoff clean FORCE
 
 all: place
 
@@ -187,6 +187,16 @@ $(B)/hold_report.txt: FORCE
 	$(OPENROAD) flow/hold_report.tcl 2>&1 | tee $(B)/hold_report.log
 	sed -n '/^hold and delay cells by cause/,$$p' $(B)/hold_report.log > $@
 	test -s $@
+
+# free sites whose pin access is clear of clock wires on M1 to M3, over the
+# core and the kept strips below the macro channels
+clock-clear-report: $(B)/clock_clear_report.txt
+
+$(B)/clock_clear_report.txt: FORCE
+	$(call built,$(B)/9_final.odb)
+	$(OPENROAD) flow/clock_clear_report.tcl 2>&1 | tee $(B)/clock_clear_report.log
+	sed -n '/^free sites clear of clock wires/,$$p' $(B)/clock_clear_report.log > $@
+	test $$(grep -c 'clear sites in runs' $@) -eq 2 || { echo "clock-clear-report: incomplete report $@"; exit 1; }
 
 image-clock: $(B)/9_final_clock.png
 

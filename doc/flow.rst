@@ -34,9 +34,6 @@ Stages
    * - global placement
      - ``flow/global_place.tcl``
      - ``5_1_global_place.odb``
-   * - spare cells (``spares(enable)``, off on main)
-     - ``flow/spares.tcl``
-     - ``5_2_spares.odb``
    * - scan stitch, repair, legalization
      - ``flow/place.tcl``
      - ``5_place.odb``
@@ -167,8 +164,13 @@ the nets that changed are routed again. The stage runs at most
 ``eco(rounds)`` rounds, set to 1, and measures again after each, with the
 figures in ``8_eco.rpt``.
 
-When the router stops with DRT-1231 on a pin, the nets of that pin's cell are
-unrouted and the route is run again. A database that needs no repair is
+Before the route, the wires of signal nets that end inside a pin on a gcell
+line are destroyed and routed again with the changed nets, since the router
+can stop with DRT-1231 on such a pin. Clock nets are left out, so that their
+wires stay as they are. When the router stops with DRT-1231 on a pin, the
+signal nets of that pin's cell are unrouted and the route is run again; a
+clock net is unrouted only where the named pin is its clock pin, and is then
+named in the log. A database that needs no repair is
 copied unchanged. A round that leaves routing violations stops the stage
 without a checkpoint and keeps its database as ``8_eco.failed.odb``.
 
@@ -180,96 +182,35 @@ the finish stage, and ``BUILD_DIR`` names the folder of both.
 Revision B
 ==========
 
-Revision B is made from revision A's final database in one of two forms.
-The placement form of ``make revision-b-eco`` (configuration
-``signoff/int_issue_eco.toml``, folder ``build/int_issue_b/``) adds and places
-the change's cells, and is the form that the releases sign. The metal-only
-form of ``make revision-b-metal`` (configuration
-``signoff/int_issue_eco_metal.toml``, folder ``build/int_issue_b_metal/``)
-maps the change onto revision A's spare cells and needs ``spares(enable)``,
-which stays off until that form meets its targets. Both take revision B's
-resynthesized netlist from ``make revision-b-synth``, whose stamp follows the
-content of the patched sources, ``flow/synth.tcl`` and the synthesis settings.
-
-Spare cells and taps
---------------------
-
-With ``spares(enable)`` set, the spare stage adds the spare groups of *int_issue
-specification*, *Spare cells* to the global placement, and one tap buffer
-(``spares(tap_cell)``) on the output of each register in
-``spares(tap_registers)``, the reorder head bits. A tap's output is open and
-the tap is ``dont_touch``. Its register's instance name and the box of the free
-sites on its output side are kept as properties of the tap
-(``flow/taps.tcl``). The placement stage, after legalization, and the global
-route stage, after its repairs, stand each tap against its register's output
-side in the same row and orientation and keep ``spares(tap_free_sites)`` sites
-beyond its output free by a placement blockage. The pairs are placed one at a
-time and held while the rest is legalized around them. Each repair from the
-placement stage to the ECO stage is followed by a check that every tap still
-reads its register's own output, and a tap behind a repair buffer stops the
-stage. The blockages are lifted for fill, so the free sites hold fill only.
-The report ``5_2_spares.rpt`` lists the groups, the taps, the head side's
-count against the patch and the share of the standard-cell area, taps
-included. Spare flops are stitched into the chains by the placement stage and
-hung on the nearest buffer leaf by the clock structure.
-
-``make spare-trial`` maps revision B onto the taps and spares of the
-global-route database (``flow/spare_map.tcl``) and times both revisions on
-placement and global-route estimates, setup at SS and hold at FF and SS. It
-also times the accept path and the tapped registers with each size of
-``metal(tap_trial_cells)`` on the taps (``7_spare_trial.rpt``).
-
-Metal-only route
-----------------
-
-The mapping (``flow/eco_spares.tcl``) reads revision A's final database and
-maps the change onto the nearest free spares, the reorder head bits from
-their taps. It writes the mapped change as a DEF and lists the touched nets.
-The route then runs in at most ``metal(rounds)`` rounds, each of two sessions.
-
-1. The route (``flow/eco_spares_route.tcl``) reads the mapped DEF in round 0
-   and the check's DEF after that. It holds every routed net, the clock nets
-   among them, as special wires (``flow/wire_hold.tcl``), routes the nets
-   without wires in at most ``metal(end_iteration)`` router passes, and
-   attaches the held wires again.
-2. The check (``flow/eco_spares_check.tcl``) runs the router's check over the
-   touched nets' area on the routed database, with every wire ordinary,
-   because the router does not check corner spacing against special wires.
-   A miss counts when it recurs with global-route cells of 570, 500 and
-   650 nm, since a via pad on a tile line reads as a shape of its own.
-
-Each miss on a touched or released net is repaired at its cause, and only the
-nets that the repairs unroute are routed in the next round. A miss at a pin
-of a spare that the change uses moves that spare's connections to the nearest
-free spare of its type and ties its inputs back to its group's tie. A miss
-against an untouched signal net releases that net, which is then routed with
-the touched net beside it as an ordinary net, at most ``metal(release_limit)``
-a round. Any other miss, against a clock or supply wire or at a fixed cell's
-pin, blocks its box on its layer, widened by ``metal(block_margin)``. Clock
-and supply nets are never released. A round with no miss writes
-``8_eco.odb`` with the blocks removed, and a miss in the last round stops the
-stage. ``8_eco.rounds.txt`` lists each round's nets, misses and repairs. Any
-cell added, removed, moved or resized stops the stage.
-
-``make check-eco-metal`` checks that no cell was added or moved and compares
-the macros, the supply wires, the clock wires and the wires of every net whose
-pins the change kept with revision A, except the released nets, which it
-lists. ``make check-eco-metal-bad`` shows it rejecting one such wire moved by
-0.036 um, and a list of released nets that holds a clock net. ``make
-revision-b-metal-accept`` reports the accept path of both revisions at SS on
-their final extraction.
-
-Placement form
---------------
-
-``make revision-b-eco`` runs ``flow/eco_revision_b.tcl``, which finds the
+Revision B is made from revision A's final database by a placement change:
+``make revision-b-eco`` (configuration ``signoff/int_issue_eco.toml``, folder
+``build/int_issue_b/``) runs ``flow/eco_revision_b.tcl``, which finds the
 three-entry compare by its function, adds the accept term in free sites
 beside it and routes the changed nets by one incremental global and detailed
 route of the whole die, with the procedures that the ECO stage uses
-(``flow/eco_route.tcl``). The stage needs about 25 GB. ``make
-revision-b-accept`` reports its accept path, and ``make check-eco-cells`` holds
-its cell list to 300 and compares the macros, the supply wires and the clock
-wires.
+(``flow/eco_route.tcl``). It takes revision B's resynthesized netlist from
+``make revision-b-synth``, whose stamp follows the content of the patched
+sources, ``flow/synth.tcl`` and the synthesis settings. The stage needs about
+25 GB.
+
+The clock tree is frozen, so the change must leave every clock net's wires as
+revision A has them. A new cell takes only free sites whose pin access is
+clear of clock wires: no clock shape on M1, M2 or M3, nor via with its lower
+layer there, within ``revision_b(clock_clearance)`` um of the cell
+(``flow/clock_clear.tcl``). The route keeps the clock nets' wires that end
+inside a pin (see `ECO stage`_). ``make clock-clear-report`` counts the free
+sites of a final database, over the core and over the kept strips below the
+macro channels, that are clear in this sense.
+
+``make revision-b-accept`` reports the accept path of both revisions at SS on
+their final extraction, and ``make check-eco-cells`` holds the change's cell
+list to 300 and compares the macros, the supply wires and every clock net's
+wires of both revisions (``make check-eco-cells-bad`` shows it rejecting a
+moved macro, a moved strap and a clock wire moved by 0.036 um).
+
+Spare cells, tap buffers and a metal-only form of revision B on them were
+tried in runs 20 to 23 and left main; commit 6d2424a is the last that holds
+them (its flow document describes them).
 
 Sign-off, hand-off and release
 ==============================
@@ -307,6 +248,10 @@ its wall time and peak memory to ``times.txt`` in its build folder
 Reports and pictures
 ====================
 
+A report, like the own checks, reads the database that exists and builds
+nothing; a missing database fails it. Asked for at another thread count, a
+stage's stamp would differ and the flow would run again from there.
+
 .. list-table::
    :header-rows: 1
    :widths: 28 72
@@ -315,6 +260,10 @@ Reports and pictures
      - Output
    * - ``make hold-report``
      - hold buffers and delay cells of a final database by cause
+   * - ``make clock-clear-report``
+     - the free sites of the final database, over the core and the kept
+       strips, whose pin access is clear of clock wires on M1 to M3, by the
+       run of clear sites that they lie in
    * - ``make clock-leaf-report``
      - every register and macro clock pin of the core clock under its leaf
        (ungated, port-register, gate clone or macro leaf), with each leaf's
@@ -331,10 +280,6 @@ Reports and pictures
      - the clock nets over the placement (``runs/clock_tree.png``)
    * - ``make image-routed``
      - the routed layout (``runs/routed.png``)
-   * - ``make spare-trial``
-     - revision B mapped onto the spares of the global-route database: the
-       spare that serves each gate, its distance and wire, and both
-       revisions' accept path, setup and hold
 
 Continuous integration
 ======================

@@ -148,17 +148,13 @@ holds the ports, pins, pin order, outline and clock tree of revision A's
 database, and ``make compare-views`` compares the views of the two revisions
 (see `Hand-off views`_).
 
-With the spare cells of *int_issue specification*, *Spare cells* turned on
-(``spares(enable)``, off in release 1.1), revision A carries spare groups and
-revision B becomes a metal-only change on them. The GDS of the two revisions
-then differ only in the metal and via layers from M1 to M7 (V0 to V6 where
-the kit draws them), in the wires of the nets that the change touches. Every
-cell, fill included, stands in the same place with the same master, so the
-front-end layers and the cell layouts are equal, and the clock and supply
-wires are equal too. Sign-off's ``base_layers`` and ``make check-eco-metal``
-hold this. The placement form of the change order, which adds cells in free
-sites, stays available for a change that outgrows the spares; its GDS
-differs in the base layers as well.
+Revision B is a placement change: it adds its cells in free sites of
+revision A, so the GDS of the two revisions differ in the base layers at those
+cells and in the metal of the nets that the change touches. Revision A carries
+no spare cells (see *int_issue specification*, *Spare cells and clock
+wires*). The clock tree is frozen: revision B places its cells only where
+their pin access is clear of clock wires, its route keeps every clock net's
+wires, and ``make check-eco-cells`` compares them with revision A's.
 
 Revision B holds two more entries back from the accept, so streams of long
 operations issue more slowly. The workload run of the testbench measures, with

@@ -513,79 +513,37 @@ moves at most 300 cells, connects any new flip-flop to an existing clock leaf an
 scan chain, and keeps the macros, pins, power grid and clock tree. Its RTL change
 is a patch that is proved equivalent to the ECO netlist.
 
-Spare cells
------------
+Spare cells and clock wires
+---------------------------
 
-Revision B can arrive after the base masks of revision A are committed, so
-revision A carries spare cells, and revision B can then be made from them by a
-change to metal alone. When ``spares(enable)`` is set, the spare stage after
-global placement (``flow/spares.tcl``) adds the groups and tap buffers below.
-The setting is off until a routed run with spares meets the targets of
-revision A and the metal-only revision B on it meets its own.
+Revision A carries no spare cells. Both revisions ship before masks are
+made, so revision B is a placement change, and a cell that serves neither
+revision's function has no place in the block. A trial base with 584 spare
+cells (0.92% of the standard-cell area) signed off revision A, but took
+revision B's worst path, from ``rob_head[2]`` through the new compare, from
++11.8 to -1.6 ps at SS (run 22). A metal-only form of revision B on those
+spares, with every untouched wire held as a special wire, was tried three
+times and did not converge, because the router does not check corner spacing
+against special wires and its repair rounds left 11 to 19 misses on the change
+(runs 21 to 23). Commit 6d2424a is the last that holds the spare stage, the
+tap buffers and the metal-only flow.
 
-==========  ======================================================  ============================================
-Group       Cells                                                   Placed
-==========  ======================================================  ============================================
-grid        2 INVx1, 2 NAND2x1, 2 NOR2x1, 2 XOR2x1, AOI22x1,        every 20 um along the strip in three rows,
-            OAI21x1, AO21x1, BUFx2, SDFHx1, all LVT, and TIELOx1    none over a macro or within 2.4 um of a
-                                                                    macro or macro channel
-accept      as grid, and 2 AO21x2, 2 OR3x2                          between the three-entry compare and its
-                                                                    loads in the read-enable logic
-free count  as grid, and 2 OA21x2, 2 AO22x2, 2 AO211x2              at the ``free_count`` registers
-compare     3 XOR2x2, TIELOx1                                       at each pair of ``rob_id`` bits of each
-                                                                    head slot with the same ``rob_head`` bits
-reduction   2 OR4x2, 2 OR3x2, 2 NOR3x2, TIELOx1                     at the middle of each head slot
-==========  ======================================================  ============================================
+The clock tree is frozen, so revision B's route leaves every clock net's
+wires as revision A has them:
 
-A grid group takes about 6 um of row and 1.6 um\ :sup:`2`. The head-side
-groups hold revision B's change order in its own cell types and drives, at
-least one and a half times its 35 gates: 21 XOR2x2, 3 OR4x2, 4 OR3x2, 3
-NOR3x2, and one each of OA21x2, AO22x2, AO211x2 and AO21x2 for one accept
-gate. Mapped onto the two-input x1 types of the grid group instead, the
-change order takes six levels after its XORs and its accept path read +35.2
-ps at SS on global-route estimates (run 20). On run 18's placement the stage
-adds 55 groups, 584 spare cells and 55 ties, 75.6 um\ :sup:`2` or 0.92% of
-the other standard cells (run 20). The spares must take at most 2% of the
-standard-cell area, and the stage stops above that.
-
-Tap buffers are spares too. Each reorder head register (``rob_head[0]`` to
-``rob_head[6]``) carries one BUFx4 (LVT) on its output, with its output open,
-against the register's output side and with two free sites (fill only) beyond
-its output. The change order reads the reorder head from the taps: each bit
-feeds three XORs, one in each slot's compare, and with those XORs on the
-register's own output its other paths lost 25 ps at SS (run 22). BUFx4 has the
-input load of BUFx2 (0.53 fF, about 4 ps on the register at about 8 ps per
-fF), but at the 6 fF that a tap drives it is the slowest size, and the accept
-path read +97.9 ps at SS on extraction with it (run 23), short of its bound.
-BUFx3 read 15.5 ps better at global route. Repair must not put a buffer
-between a tap and its register. Only the sources that the change reads are
-tapped.
-
-Every spare input is tied low by its group's tie cell, and outputs are left
-open. Combinational spares, ties and tie nets are ``dont_touch``, so that
-repair leaves them alone. Spare flops are left free: their data input is tied
-low, their clock pin joins the nearest buffer leaf of the core clock (no leaf
-is added for them), and the scan stitch takes them into the chains like any
-register. Their clock pins count in the clock's power and skew.
-
-In the metal-only form of the change order (``flow/eco_spares.tcl``),
-each gate of revision B's patch takes the nearest free spare of its type to
-the mean of its sources, in the order of the logic. The change lifts
-``dont_touch`` from each spare and tap that it uses, cuts the spare's inputs
-from the tie, and connects it. Only the nets whose pins changed are routed
-again: for the route, every other net, the clock nets among them, is held as
-special wires that the router only avoids, and its own wire is attached again
-afterwards. The supply wires are special already. A corner spacing miss
-against a held wire, which the router does not see, is repaired by another
-spare of the same type, by releasing the untouched signal net beside it into
-the route, or by blocking the access point, in at most three rounds. The
-wires of a released net may change, and it is listed by name. Clock, supply
-and macro shapes never change. No cell is added, removed, moved or resized,
-fill included. The five-entry
-compare and each slot's match are checked by their truth tables before the
-route. ``make spare-trial`` maps the patch onto the spares of revision A's
-global-route database and times both revisions there, so that a short or
-distant spare set is found while cells can still be added.
+* The ECO route destroys and routes again the wires of signal nets that end
+  inside a pin on a gcell line (against DRT-1231), but leaves clock nets out.
+  In release 1.1 that step routed four clock nets again although none of
+  their pins changed (run 19 record).
+* A new cell of revision B takes only free sites whose pin access is clear
+  of clock wires: no clock shape on M1, M2 or M3, nor via with its lower
+  layer there, within ``revision_b(clock_clearance)`` um (0.072 um, two M2
+  pitches) of the cell. In release 1.1 two clock nets beside new cells were
+  routed again. ``make clock-clear-report`` gives the clear free-site area of
+  revision A over the core and over the kept strips below the macro
+  channels.
+* ``make check-eco-cells`` compares every clock net's wires of both
+  revisions, shape by shape.
 
 Front queue and credits
 =======================

@@ -1,5 +1,6 @@
 source flow/settings.tcl
 source flow/eco_route.tcl
+source flow/clock_clear.tcl
 
 set input $design(build)/9_final.odb
 set output [file join [file dirname $design(build)] $design(name)_b]
@@ -241,7 +242,11 @@ for {set pass 0} {$pass < $revision_b(target_passes)} {incr pass} {
 # the free sites are the runs of those cells in each row. A new cell takes
 # the nearest run as wide as itself, so that no filler has to be added, and
 # cuts into a longer run only where the nearest exact run lies more than
-# revision_b(split_cost) um further away.
+# revision_b(split_cost) um further away. It takes only sites whose pin
+# access is clear of clock wires on M1 to M3 (flow/clock_clear.tcl), so that
+# the route leaves every clock wire as revision A has it.
+set blocked [clock_blocked_rows $block $revision_b(clock_clearance)]
+set runs_near_clock 0
 set spacers [dict create]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
@@ -254,7 +259,7 @@ dict for {y row} $spacers {
 }
 
 proc free_site {width height target_x target_y window} {
-  global spacers revision_b dbu
+  global spacers revision_b dbu blocked runs_near_clock
   set best {}
   set best_cost {}
   dict for {y row} $spacers {
@@ -278,6 +283,10 @@ proc free_site {width height target_x target_y window} {
         set end [expr {$next_x + $next_width}]
       }
       if {$end - $x < $width} {
+        continue
+      }
+      if {![clock_clear_span $blocked $y $x [expr {$x + $width}]]} {
+        incr runs_near_clock
         continue
       }
       set cost [expr {abs($x + $width / 2 - $target_x) + abs($y + $height / 2 - $target_y)}]
@@ -356,6 +365,13 @@ foreach inst $locked {
 }
 foreach inst $added {
   clear_under $inst
+}
+set near_clock {}
+foreach inst $added {
+  set box [$inst getBBox]
+  if {![clock_clear_span $blocked [$box yMin] [$box xMin] [$box xMax]]} {
+    lappend near_clock [$inst getName]
+  }
 }
 
 # wires of the touched nets
@@ -448,6 +464,8 @@ foreach {net loads} $accept_nets {
 }
 puts "  cells added                            $count(added), of them $count(fill) fill"
 puts "  cells moved                            $count(moved)"
+puts "  new cells within clearance of a clock  [llength $near_clock] [join $near_clock { }]"
+puts "  free runs passed over near a clock     $runs_near_clock"
 puts "  fill cells removed                     $removed"
 puts "  nets routed again                      $rerouted, and $boundary_count with wires cut inside a pin"
 puts [format "  detailed route                         %.1f min" $route_minutes]

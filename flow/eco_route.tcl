@@ -33,6 +33,9 @@ proc changed_cells {before after} {
 }
 
 # kept wires that end inside a pin on a gcell line
+# Clock nets are left out: the clock tree is frozen, and release 1.1's
+# revision B routed four clock nets again only because their wires ended
+# inside a pin (run 19 record).
 proc pin_boundary_nets {block} {
   set grid [$block getGCellGrid]
   set lines_x [dict create]
@@ -47,7 +50,7 @@ proc pin_boundary_nets {block} {
   set decoder [odb::dbWireDecoder]
   foreach net [$block getNets] {
     set wire [$net getWire]
-    if {[$net isSpecial] || $wire eq "NULL"} {
+    if {[$net isSpecial] || $wire eq "NULL" || [$net getSigType] eq "CLOCK"} {
       continue
     }
     set ends {}
@@ -109,7 +112,7 @@ proc route_changed_nets {folder} {
   # gcell lines, so a kept wire can stop inside a pin short of the pin's
   # access points. A later pass with an edge there takes in the pin without
   # them and stops with DRT-1231 (D of r_slot[55] in lane 1, run 07). Such
-  # nets are routed again with the changed ones.
+  # nets are routed again with the changed ones, clock nets excepted.
   set boundary_nets [pin_boundary_nets $block]
   foreach net $boundary_nets {
     odb::dbWire_destroy [$net getWire]
@@ -132,10 +135,11 @@ proc route_changed_nets {folder} {
   # detailed route
   set drc_report $folder/8_eco.drc.rpt
   file delete -force $drc_report
-  # Should the router still stop with DRT-1231, the nets of the named cell are
-  # unrouted too and the route is run again. The router keeps the markers of
-  # the stopped call and reports them again at the end, so after a retry the
-  # count can only be too high.
+  # Should the router still stop with DRT-1231, the signal nets of the named
+  # cell are unrouted too and the route is run again; its clock net is unrouted
+  # only where the named pin is the clock pin, and is then named in the log.
+  # The router keeps the markers of the stopped call and reports them again at
+  # the end, so after a retry the count can only be too high.
   set route_log $folder/8_eco.route.log
   for {set attempt 0} {1} {incr attempt} {
     utl::teeFileBegin $route_log
@@ -160,9 +164,16 @@ proc route_changed_nets {folder} {
     puts "route attempt $attempt stopped at $cell_name/$pin_name; its nets are unrouted"
     foreach iterm [$cell getITerms] {
       set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} {
+        continue
       }
+      if {[$net getSigType] eq "CLOCK"} {
+        if {[[$iterm getMTerm] getName] ne $pin_name} {
+          continue
+        }
+        puts "route attempt $attempt: clock net [$net getName] is unrouted at $cell_name/$pin_name"
+      }
+      odb::dbWire_destroy [$net getWire]
     }
   }
   foreach {net rule} $lifted {

@@ -196,7 +196,9 @@ set eco(rounds) 1
 # The head register keeps each slot's rob_id in the low bits of its 92-bit
 # field. New cells take a run of free sites within site_window um of their
 # target, and cut into a longer run only when an exact fit lies more than
-# split_cost um further away.
+# split_cost um further away. A run is taken only where no clock shape on M1
+# to M3 lies within clock_clearance um (two M2 pitches), so that the route
+# can reach the new pins without moving a clock wire (flow/clock_clear.tcl).
 set revision_b(rob_id_bits) 7
 set revision_b(rob_id_lsb) 0
 set revision_b(slot_bits) 92
@@ -206,6 +208,7 @@ set revision_b(buffer_distance) 40
 set revision_b(target_passes) 3
 set revision_b(site_window) 5
 set revision_b(split_cost) 2
+set revision_b(clock_clearance) 0.072
 
 # finish
 set finish(corners) {slow typical fast}
