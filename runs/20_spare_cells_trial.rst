@@ -14,6 +14,10 @@ x1 types (the flow of 1d6ad1b), then in the change order's own types at x2
 (the flow of 6876c26). Both ran the stage scripts directly in a build folder
 of their own, not through make.
 
+The spare stage, the tap buffers, the spare trial and the metal-only flow
+left main after commit 6d2424a, the last commit that holds them; the scripts
+and targets named in this record are read there.
+
 Spares
 ======
 

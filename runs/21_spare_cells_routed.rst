@@ -9,6 +9,10 @@ at 8 threads and 12 for the routes. The stage scripts ran directly in the
 trial's build folder, after release 1.1 had ended. It then tried revision B as
 a metal-only change on the routed base three times.
 
+The spare stage, the tap buffers, the spare trial and the metal-only flow
+left main after commit 6d2424a, the last commit that holds them; the scripts
+and targets named in this record are read there.
+
 Revision A with spares
 ======================
 

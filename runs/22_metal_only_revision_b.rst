@@ -17,6 +17,10 @@ its own; on main those are ``build/int_issue_b_metal/`` with
 ``signoff/int_issue_eco.toml``, until the spare setting is turned on. The
 configurations differ only in their paths and in ``base_layers``.
 
+The spare stage, the tap buffers, the spare trial and the metal-only flow
+left main after commit 6d2424a, the last commit that holds them; the scripts
+and targets named in this record are read there.
+
 Revision A with spares
 ======================
 

@@ -11,6 +11,10 @@ SIGNOFF PASS. The metal-only revision B ends its three route rounds with 11
 corner spacing misses on the change, so it was not signed off, the spare
 setting is off again on main (175aee2) and release 1.2 was not made.
 
+The spare stage, the tap buffers, the spare trial and the metal-only flow
+left main after commit 6d2424a, the last commit that holds them; the scripts
+and targets named in this record are read there.
+
 Tap buffers
 ===========
 
