@@ -592,3 +592,84 @@ found.
        the synthesis settings.
      - ``make revision-b-synth`` after touching ``flow/settings.tcl`` runs
        nothing (run 23)
+
+Findings of the spare withdrawal and clock wire review
+======================================================
+
+After three metal-only attempts (runs 21 to 23), the plan withdrew the spare
+cells: both revisions ship before masks are made, so revision B stays a
+placement change, and its route must keep every clock wire (see *int_issue
+specification*, *Spare cells and clock wires*). The revised plan was read
+against runs 19 to 23. Five cases were found; three are withdrawn with the
+spares. Rows 31 to 42 stand as written for the spare trials, whose flow
+commit 6d2424a holds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 43
+     - On a spare base, revision B's worst path (``rob_head[2]`` through the
+       new compare) reads -1.6 ps at SS against +11.8 ps without spares, and
+       the spares serve neither shipped revision's function while both
+       revisions ship before masks.
+     - high
+     - No spare cells in the release. The spare stage, the tap buffers, the
+       spare trial and the metal-only flow leave main (f3b9071); the run
+       records 20 to 23 name 6d2424a as the commit that holds them.
+     - run 24 (flow of 16a2ce6, no spares): revision B SIGNOFF PASS with
+       setup +12.9 ps at SS on the ``rob_head`` paths and an accept path
+       of +115.2 ps; revision A +20.9 ps
+   * - 44
+     - The planned buffer on each ``rob_head`` bit has no site: the
+       registers sit in the reorder control, east of the free sites kept for
+       revision B, so the buffer either pushes the register's neighbours
+       (moving flops and their clock wires) or stands away from it and
+       brings the wire load back, and the failing path runs through the
+       buffer, which no run had timed.
+     - high
+     - Withdrawn with the spares: without them revision B's path read +11.8
+       ps in release 1.1 and needs no buffer.
+     - run 24: revision B's worst path, ``rob_head[3]`` to a reorder bank's
+       read enable, reads +12.9 ps at SS with no buffer, over the +10.6 ps
+       target
+   * - 45
+     - Spare flops were left movable, so revision B's legalization could
+       shift one, move its clock pin and reroute its leaf, breaking the
+       clock wire check; a spare flop on a gated clone would also take an
+       unrelated enable.
+     - medium
+     - Withdrawn with the spares: revision A carries no spare flop.
+     - the flow of f3b9071 has no spare stage; revision A of run 24 holds
+       no cell named ``spare_``
+   * - 46
+     - A placement blockage over clock wires would forbid exactly the kept
+       free sites in which release 1.1's revision B placed cells beside two
+       clock nets, so the room on the head's tight path falls by an unknown
+       share.
+     - high
+     - No blockage. ``make clock-clear-report`` gives revision A's free
+       sites whose pin access is clear of clock wires on M1 to M3 (no clock
+       shape within ``revision_b(clock_clearance)``, 0.072 um), and revision
+       B takes only such sites. Revision A keeps clock wires off the kept
+       sites only if that area cannot hold revision B's cells.
+     - run 24: 6,760.8 um\ :sup:`2` of revision A's 8,561.1 um\ :sup:`2` of
+       free sites are clear (79.0%; 167.2 of 219.3 um\ :sup:`2` in the kept
+       strips), revision B's 35 cells stand on clear sites 0.1 to 4.5 um from
+       their targets, and ``make check-eco-cells`` finds all 1,310 clock
+       nets' wires equal. With the ECO route no longer unrouting clock nets
+       whose wires end inside a pin (21 such nets on run 24's revision A),
+       no clock wire changes; release 1.1 changed 6.
+   * - 47
+     - The planned group (13 spares) and pitch (at most 45 positions) do not
+       match the trial that signed off (55 groups, 584 spares), and the tie
+       rule was stated for flop clock and scan pins too.
+     - low
+     - Withdrawn with the spares.
+     - nothing to cover: the plan's section and the specification no longer
+       describe spare groups

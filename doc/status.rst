@@ -157,43 +157,24 @@ rest stand as follows.
      - made by ``make release`` at d855407 (run 15) and recorded by commit
        aaf92c7, with SIGNOFF PASS with ``--release`` on both configurations.
        The own port-clock window at SS is listed open.
-   * - spare cells and metal-only revision B (release 1.2)
-     - on main behind ``spares(enable)``, which is off: the spare stage, the
-       mapping and its trial, the metal-only change with every untouched net
-       held, its route and check rounds, its configuration and checks. Run 22
-       built revision A with spares from synthesis to SIGNOFF PASS (setup
-       +20.9 ps at SS, hold +3.3 ps at FF, clock power 5.11 mW, spares 0.92%
-       of the cell area), repeating run 21. Its first metal-only revision B
-       ended in a database with every untouched wire equal (``make
-       check-eco-metal``) and an accept path of +122.7 ps, but SIGNOFF FAIL:
-       setup +0.9 ps at SS (three XORs on ``rob_head[2]``'s register
-       output) and 15 corner spacing misses against held wires, which the
-       router does not check. The second try fed the XORs from buffered
-       copies (setup +17.7 ps) but took the accept path to +26.7 ps through
-       a BUFx2, and its check rounds did not converge (run 22 record).
-       Run 23 (flow of 3916473) added a BUFx4 tap on each reorder head
-       register and repairs each miss in place (another spare, a released
-       neighbour or a blocked access point). Revision A with spares and taps
-       reads SIGNOFF PASS (setup +20.6 ps at SS, hold +3.3 ps at FF, skew
-       41.5 ps, clock power 5.09 mW, 0.93% of the cell area), and its own
-       checks pass (port register window 35.2 / 30.1 / 28.3 ps). Revision B
-       keeps setup at +20.6 ps, but its three rounds end with 19, 18 and 11
-       corner spacing misses, and its accept path reads +97.9 ps against
-       100 ps with BUFx4 taps, the slowest size at their 6 fF load (run 23
-       record). The spare setting is off and release 1.2 was not made.
-   * - placement form of revision B on the spare base
-     - not judged on run 23's base. Judged once on run 22 with a
-       configuration without ``base_layers``
-       (on a trial branch): 60 cells, SIGNOFF FAIL on setup (-1.6 ps on
-       ``rob_head[2]``'s path) and on a missing record row; own checks and
-       the cell check pass, 4 clock nets' wires changed (run 22 record).
-   * - ECO check of clock wires
-     - ``make check-eco-cells`` compares the clock nets' wires of both
-       revisions since the merge after release 1.1, and is seen to fail on a
-       clock wire moved by 0.036 um (``make check-eco-cells-bad`` on run 19's
-       databases, which also rejects a moved macro and strap). It fails
-       on the placement form of revision B, whose route changes 6 of 1,310
-       clock nets (run 19 record).
+   * - spare cells and metal-only revision B
+     - not made after three attempts (runs 21 to 23), and withdrawn:
+       revision A carries no spare cells, and the spare stage, tap buffers,
+       spare trial and metal-only flow left main (f3b9071; 6d2424a is the
+       last commit that holds them). Best figures (run 23): revision A with
+       spares and BUFx4 taps SIGNOFF PASS (setup +20.6 ps at SS, hold +3.3
+       ps at FF, 0.93% of the cell area); the metal-only revision B kept
+       setup at +20.6 ps but ended its three route rounds with 19, 18 and 11
+       corner spacing misses against held wires, which the router does not
+       check, and its accept path read +97.9 ps against 100 ps.
+   * - revision B's clock wires
+     - kept: the ECO route no longer unroutes clock nets whose wires end
+       inside a pin (21 such nets on run 24's revision A; release 1.1's
+       route gave 4 of them other wires), and new cells take only free sites
+       whose pin access is clear of clock wires on M1 to M3 (79.0% of the
+       free sites, ``make clock-clear-report``). ``make check-eco-cells``
+       finds all 1,310 clock nets' wires equal (run 24), and is seen to fail
+       on a clock wire moved by 0.036 um (``make check-eco-cells-bad``).
    * - release 1.1
      - made by ``make release`` at 5498228 (run 19) and recorded by commit
        0ca743e, tagged ``v1.1``, with SIGNOFF PASS with ``--release`` on both

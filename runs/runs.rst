@@ -33,6 +33,7 @@ Run    Commit   Stage reached    WNS (ps)  TNS (ps)   Hold      Overflow  DRC   
 21     5616dac  sign-off         0.0       0.0        +3.3      0         0      8,933      revision A routed with spare cells
 22     dd85ba5  sign-off         0.0       0.0        +3.3      0         0      8,933      spares from synthesis, metal-only B tries
 23     3916473  sign-off         0.0       0.0        +3.3      0         0      8,937      tap buffers, metal-only B in rounds
+24     16a2ce6  sign-off         0.0       0.0        +0.9      0         0      8,850      main's flow without spares, B's clock wires kept
 =====  =======  ===============  ========  =========  ========  ========  =====  =========  =====================================
 
 WNS and TNS of runs 03 to 05 are read on global-route parasitics at the end of
@@ -77,3 +78,7 @@ metal-only revision B tries and the placement form on it are in its record.
 Run 23 is the flow of 3916473, which sets ``spares(enable)``, with run 22's
 checkpoints up to global placement (the same by content stamp); its
 metal-only revision B did not end in a database.
+Run 24 is the flow of 16a2ce6, main without the spare stage, the tap buffers
+and the metal-only flow, from synthesis, read like run 17 on revision A, with
+revision B by ``make revision-b-eco``; both were signed off with
+``--record`` for release 1.2.
