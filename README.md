@@ -66,8 +66,9 @@ Open:
 | Item | State |
 |---|---|
 | issue rate of long operations | multiply stream 1.80 per cycle in revision A and 1.50 in B, load stream 1.64 and 1.34 (*int_issue specification*, *Depth*); awaiting the performance architects' decision on revision B |
-| clock wires of revision B | the placement ECO's route changes the wires of 6 of the 1,310 clock nets (run 19 record). Sign-off's frozen clock tree compares cells, places and sinks only, and passes; `make check-eco-cells` compares the clock wires since release 1.1 and fails on the placement form, so `make signoff` and `make release` of main list it as a miss until the metal-only form replaces it |
-| spare cells and metal-only revision B (release 1.2) | on main behind `spares(enable)`, which is off. Revision A with spares and a BUFx4 tap on each reorder head register reads SIGNOFF PASS (run 23: setup +20.6 ps at SS, hold +3.3 ps at FF, skew 41.5 ps, clock power 5.09 mW, spares and taps 0.93% of the cell area, own checks pass with a port register window of 35.2 ps at SS). The metal-only revision B keeps setup at +20.6 ps with the taps, but its three route rounds end with 19, 18 and 11 corner spacing misses against held wires, and its accept path reads +97.9 ps against 100 ps, since BUFx4 is the slowest tap at the 6 fF that it drives (BUFx3 read 15.5 ps better in the trial). Release 1.2 not made; release 1.1 stays (run 23 record) |
+| metal-only revision B on spare cells | not made after three attempts (runs 21 to 23), and withdrawn with the spare cells: both revisions ship before masks, so revision B stays a placement change (f3b9071; 6d2424a is the last commit with the spare flow). Best figures (run 23): revision A with spares and BUFx4 taps SIGNOFF PASS (setup +20.6 ps at SS, hold +3.3 ps at FF); the metal-only revision B kept setup at +20.6 ps, but its three route rounds ended with 19, 18 and 11 corner spacing misses against held wires, which the router does not check, and its accept path read +97.9 ps against 100 ps |
+
+Revision B's clock wires, open in release 1.1 (6 of 1,310 clock nets moved), are kept since run 24: all 1,310 clock nets' wires equal revision A's (`make check-eco-cells`, [run 24 record](runs/24_flow_without_spares.rst)). Release 1.2 of main's flow without spares is being built from a clean clone of 9aae99d; run 24 (flow of 16a2ce6) reads SIGNOFF PASS on both revisions: revision A setup +20.9 ps at SS, hold +0.9 ps at FF; revision B setup +12.9 ps, accept path +115.2 ps, 35 cells.
 
 ## Test command
 
