@@ -80,7 +80,12 @@ clearance of a clock shape.
     eco_frozen: 10 macros, 53949 supply shapes, 1310 clock nets and 63246 clock shapes of build/int_issue/9_final.odb compared with build/int_issue_b/9_final.odb
     eco_frozen: PASS
 
-Every clock net's wires of revision B equal revision A's. The 65 cells are
+Every clock net's wires of revision B equal revision A's. ``make
+check-eco-cells-bad`` on run 24's databases rejects the moved macro, the
+moved strap and the clock wire moved by 0.036 um; on the last, the counts
+read exactly one changed clock net (``cfg_clk``), where on release 1.1's
+databases they also took in the clock nets that revision B's route had
+changed. The 65 cells are
 the 35 logic cells and 30 fill and decap cells; 53 fill cells were removed.
 The route took 11.3 minutes with no violation.
 
