@@ -2,10 +2,39 @@
 int_issue status
 ================
 
-Release 1.1 of int_issue was made by ``make release`` from a fresh clone of
-main at commit 5498228 (run 19) and is recorded by commit 0ca743e, tagged
-``v1.1``. Release 1.0 is recorded by commit aaf92c7, built at d855407 in run
-15, and no tag marks it.
+Release 1.2 of int_issue was made by ``make release`` from a fresh clone of
+main at commit 9aae99d (run 25) and is recorded by the commit that adds the
+run 25 record, tagged ``v1.2``. Release 1.1 was made at 5498228 (run 19) and
+is recorded by commit 0ca743e, tagged ``v1.1``. Release 1.0 is recorded by
+commit aaf92c7, built at d855407 in run 15, and no tag marks it.
+
+Release 1.2
+===========
+
+Release 1.2 is main's flow without spare cells: the spare stage, the tap
+buffers and the metal-only flow left main (f3b9071). Revision B's route keeps
+every clock wire (85a75a1), and the ECO round puts a delay cell in front of
+each extracted hold endpoint under its margin (3916473). RTL, constraints and
+the locked testbench are release 1.1's. ``signoff run --release`` reads
+SIGNOFF PASS on both configurations with the lock and record checks, and
+nothing pending:
+
+==============================  ===========
+Configuration                   Checks
+==============================  ===========
+``signoff/int_issue.toml``      29 passed
+``signoff/int_issue_eco.toml``  30 passed
+==============================  ===========
+
+Revision A reads setup +20.9 ps at SS and hold +0.9 ps at FF, clock skew 40.0
+ps, latency 288.8 ps and clock power 5.05 mW, and the own port-clock check
+passes at every corner (25.3 ps at SS). Revision B reads setup +12.9 ps at SS
+and hold +1.8 ps at FF with 35 cells (65 with fill) and an accept path of
++115.2 ps, and every clock net's wires equal revision A's. Run 25 reproduces
+run 24 figure for figure, with equal final netlists; the run 24 record
+explains each difference from release 1.1. Hold at FF is met with less
+room than in release 1.1 (+0.9 against +3.1 ps): the ECO round's single
+round ends at +1.8 ps on its own extraction, short of its 3 ps margin.
 
 Release 1.1
 ===========
@@ -113,8 +142,9 @@ rest stand as follows.
    * - clock tree
      - the designed structure, built by ``flow/clock_structure.tcl`` and
        balanced to the mean by ``flow/clock_balance.tcl``: latency 288.8 ps
-       at SS, skew 40.0 ps (41.2 ps over all 6,993 clock pins), port
-       registers 13.3 ps from the mean, clock slew 47.4 ps at TT (run 19)
+       at SS, skew 40.0 ps (41.1 ps over all 6,993 clock pins), port
+       registers 13.4 ps from the mean, clock slew 47.4 ps at TT (run 25;
+       clock pins by ``make clock-leaf-report`` on run 24)
    * - ``scan_en``
      - a designed distribution (``flow/scan_enable_structure.tcl``) of 8
        trunk, 47 branch and 283 leaf buffers, 156.5 ps at SS on global
@@ -127,15 +157,18 @@ rest stand as follows.
      - global route without overflow, detailed route and the ECO round with
        0 violations (run 15)
    * - sign-off of revision A, both modes
-     - SIGNOFF PASS with ``--release`` (run 19). The figures are recorded in
-       ``runs/signoff.csv`` (run 18, equal).
+     - SIGNOFF PASS with ``--release`` (run 25). The figures are recorded in
+       ``runs/signoff.csv`` (run 24, equal).
    * - ECO stage after routing
      - one repair round on the stage's own extraction, which reads setup as
-       sign-off does and hold within 1 ps (run 11 record). On run 15 it
-       changed 34 cells and routed 71 nets again with 0 violations.
+       sign-off does and hold within 1 ps (run 11 record). A delay cell goes
+       in front of each extracted hold endpoint under the margin first. On
+       run 24 it put 21 delay cells, changed 62 cells and routed 150 nets
+       again with 0 violations, and ended at +1.8 ps of hold on its own
+       extraction (sign-off +0.9 ps).
    * - own checks (scan shift, four-state reset, SLVT share, port clocks)
-     - pass on both revisions (run 19): port-clock window 25.3, 18.4 and
-       18.7 ps at SS, TT and FF on revision A. Release 1.0 failed the window
+     - pass on both revisions (run 25): port-clock window 25.3, 18.3 and
+       18.5 ps at SS, TT and FF on revision A. Release 1.0 failed the window
        at SS (63.0 ps).
    * - hand-off views
      - ``make release`` built both revisions' hand-off into
@@ -145,14 +178,15 @@ rest stand as follows.
        and the ``--release`` sign-off report with its verdict line. The
        manifests ``runs/handoff_revision_a.csv`` and
        ``runs/handoff_revision_b.csv`` were written from a clean tree at
-       5498228, and ``make compare-views`` reads SAME (run 19).
+       9aae99d, and ``make compare-views`` reads SAME (run 25).
    * - change order (revision B)
-     - ``make revision-b-eco`` on revision A's final database (run 19): 35
-       logic cells and 22 fill cells added, none moved, equivalent to the
-       revision B RTL, macros and supply wires equal to revision A's, accept
-       path +119.8 ps. SIGNOFF PASS with ``--release`` in both modes, own
-       checks as revision A. Its route changes the wires of 6 of 1,310 clock
-       nets (run 19 record).
+     - ``make revision-b-eco`` on revision A's final database (run 25): 35
+       logic cells and 30 fill and decap cells added, none moved, on free
+       sites clear of clock wires, equivalent to the revision B RTL, macros,
+       supply wires and all 1,310 clock nets' wires equal to revision A's,
+       accept path +115.2 ps. SIGNOFF PASS with ``--release`` in both modes,
+       own checks as revision A. Release 1.1's route changed the wires of 6
+       of 1,310 clock nets (run 19 record).
    * - release 1.0
      - made by ``make release`` at d855407 (run 15) and recorded by commit
        aaf92c7, with SIGNOFF PASS with ``--release`` on both configurations.
@@ -179,3 +213,7 @@ rest stand as follows.
      - made by ``make release`` at 5498228 (run 19) and recorded by commit
        0ca743e, tagged ``v1.1``, with SIGNOFF PASS with ``--release`` on both
        configurations and every gate of the release met.
+   * - release 1.2
+     - made by ``make release`` at 9aae99d (run 25) and tagged ``v1.2``,
+       with SIGNOFF PASS with ``--release`` on both configurations and every
+       gate of the release met, revision B's clock wires among them.

@@ -34,6 +34,7 @@ Run    Commit   Stage reached    WNS (ps)  TNS (ps)   Hold      Overflow  DRC   
 22     dd85ba5  sign-off         0.0       0.0        +3.3      0         0      8,933      spares from synthesis, metal-only B tries
 23     3916473  sign-off         0.0       0.0        +3.3      0         0      8,937      tap buffers, metal-only B in rounds
 24     16a2ce6  sign-off         0.0       0.0        +0.9      0         0      8,850      main's flow without spares, B's clock wires kept
+25     9aae99d  release          0.0       0.0        +0.9      0         0      8,850      release 1.2 from a clean checkout
 =====  =======  ===============  ========  =========  ========  ========  =====  =========  =====================================
 
 WNS and TNS of runs 03 to 05 are read on global-route parasitics at the end of
@@ -82,3 +83,5 @@ Run 24 is the flow of 16a2ce6, main without the spare stage, the tap buffers
 and the metal-only flow, from synthesis, read like run 17 on revision A, with
 revision B by ``make revision-b-eco``; both were signed off with
 ``--record`` for release 1.2.
+Run 25 is ``make release`` from a clean checkout like run 19, on the flow of
+run 24; its row gives revision A, and it reproduces run 24 figure for figure.
