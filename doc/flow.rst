@@ -61,12 +61,16 @@ Clock tree
 The clock tree stage builds the core clock structure of *int_issue
 specification*, *Clock tree* (trunk, eight taps, branches, leaves and the clock
 gates cloned into the leaves) and then sizes its buffers. The picture shows
-the clock nets of run 13 over its placement, which release 1.0 reproduces.
+the clock nets of release 1.2 over its placement: it is drawn by ``make
+image-clock`` from run 24's final database, which equals run 25's byte for
+byte. Its legend names the levels.
 
 .. figure:: ../runs/clock_tree.png
-   :alt: core clock tree, run 13 (equal to release 1.0)
+   :alt: core clock tree of release 1.2 (run 24, equal to run 25)
 
-   Core clock tree of run 13, equal to release 1.0.
+   Core clock tree of release 1.2, from run 24's final database (equal to
+   run 25's). The gates are grouped over the whole strip and the clones
+   sized from ICGx1 to ICGx3, as the mean balance leaves them.
 
 Core clock balance
 ------------------
@@ -149,8 +153,9 @@ On main the mean balance is on at the clock tree stage and off on
 global-route wires (``routing(clock_balance)`` empty), where it widened the
 spread of the clock pins in its trial (run 17 record). The settings
 ``legacy``, ``tap``, 1, empty, 12 ps and 0 rebuild release 1.0's clock
-together with ``eco(setup_margin)`` 10. Run 18 is the routed and signed-off
-result of the settings on main.
+together with ``eco(setup_margin)`` 10. Run 18 was the first routed and
+signed-off result of the settings on main; releases 1.1 (run 19) and 1.2
+(run 25) are built with them.
 
 ECO stage
 =========
@@ -249,8 +254,9 @@ Reports and pictures
 ====================
 
 A report, like the own checks, reads the database that exists and builds
-nothing; a missing database fails it. Asked for at another thread count, a
-stage's stamp would differ and the flow would run again from there.
+nothing; a missing database fails it. A report may therefore run at any
+thread count, whereas a stage's own target asked for at another thread count
+would find its stamp changed and run the flow again from there.
 
 .. list-table::
    :header-rows: 1
@@ -277,9 +283,13 @@ stage's stamp would differ and the flow would run again from there.
      - the ``scan_en`` tree by level and its worst slews at SS, TT and FF on
        the global-route database (``SCAN_ENABLE_DATABASE`` names another)
    * - ``make image-clock``
-     - the clock nets over the placement (``runs/clock_tree.png``)
+     - the clock nets over the placement of the final database
+       (``9_final_clock.png`` in the build folder; ``runs/clock_tree.png``
+       is a copy of run 24's)
    * - ``make image-routed``
-     - the routed layout (``runs/routed.png``)
+     - the routed layout (``9_final.png`` in the build folder; the README's
+       ``runs/routed.png`` is drawn by ``flow/image.py`` at a width of 1,200
+       pixels, run 25 record)
 
 Continuous integration
 ======================
