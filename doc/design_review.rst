@@ -67,10 +67,11 @@ Findings of the architecture review
        sustains two issues per cycle in both revisions at the stated south
        latencies.
      - ``+test=workload`` at the chosen depth of 16, two issues per cycle of
-       single-cycle operations. This is not the coverage asked for. Revision B
-       does not exist yet, and the workload's issue phase runs at L only. The
-       random runs at L+1 and with longer latencies check function but give no
-       throughput figure. A multiply stream at 16 entries stays below two
+       single-cycle operations in both revisions (run 25 sign-off, on
+       revision A's and revision B's configurations). This is not the
+       coverage asked for: the workload's issue phase runs at L only, and the
+       random runs at L+1 and with longer latencies check function but give
+       no throughput figure. A multiply stream at 16 entries stays below two
        issues per cycle, as listed under `Faults found since`_.
    * - 5
      - A flush is on the pins in F while the completion of a squashed load is
@@ -123,16 +124,18 @@ Findings of the architecture review
        and leakage power, so each macro counts with 2.0 mW. The 2% limit
        applies to this level from its M7 pins, as *int_issue integration
        notes* state.
-     - ``signoff run --only power,ir`` on the first database with a grid, with
-       ``macro_power_mw`` at 20.0, not yet run
+     - the power and ir checks of every full sign-off run, with the
+       generated macro view and 2.0 mW a macro: 1.19% static drop and 20.0
+       mW for the ten macros in release 1.2 (run 25)
    * - 10
      - Port registers behind ICGx1 clock gates on a hand-built trunk. The
        gate's delay moves by 10 to 20 ps between corners, against the 53 ps
        allowed around the mean arrival.
      - medium
      - Registers that face a port are not clock gated.
-     - ``port_skew_ns`` at every corner after clock tree synthesis, not yet
-       run
+     - sign-off's port skew at every corner (port registers at most 13.4,
+       9.8 and 11.0 ps from the mean at SS, TT and FF in release 1.2) and
+       the own port-clock check (span 25.3, 18.3 and 18.5 ps, run 25)
    * - 11
      - The exception of revision B (the head group holds the oldest unretired
        operation) can never change the accept decision, because every queue
@@ -140,8 +143,9 @@ Findings of the architecture review
      - low
      - The term is built as ordered. The invariant is stated in the
        specification and checked by an assertion.
-     - the assertion in every testbench run. The revision B timing report of
-       the accept path does not exist yet, because revision B is not yet built.
+     - the assertion in every testbench run, and ``make revision-b-accept``,
+       which times revision B's accept path through the oldest-operation
+       compare (+115.2 ps at SS in release 1.2, run 25)
    * - 12
      - A group written into the tail row while the head stalls cannot be read
        at the same edge, so the head idles for one cycle after the stall.
@@ -601,7 +605,7 @@ cells: both revisions ship before masks are made, so revision B stays a
 placement change, and its route must keep every clock wire (see *int_issue
 specification*, *Spare cells and clock wires*). The revised plan was read
 against runs 19 to 23. Five cases were found; three are withdrawn with the
-spares. Rows 31 to 42 stand as written for the spare trials, whose flow
+spares. Rows 33 to 42 stand as written for the spare trials, whose flow
 commit 6d2424a holds.
 
 .. list-table::

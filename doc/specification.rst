@@ -1181,8 +1181,11 @@ macro view without internal and leakage power, so that each macro counts with
 2.0 mW, 20 mW for the ten.
 
 A macro draws 2.86 mA from 102 um2, about eight times the current density of the
-logic if the cells take about 35 mW (an estimate until the workload run). The
-macros therefore set the grid. Their M4 rails span 5.89 um of their 6.08-um
+logic if the cells take about 35 mW (the plan's estimate). Sign-off's
+workload run reads 36.0 mW at TT for the whole block in release 1.2, of which
+20.0 mW are the macros' (run 25), so the logic takes about 16 mW and the
+macros' density stands higher still against it. The macros therefore set the
+grid. Their M4 rails span 5.89 um of their 6.08-um
 width, and a pair of M5 straps of 0.12 um with 0.072 um between them is 0.31 um
 wide. M5 straps at a pitch of at most 5.5 um therefore put at least one pair
 over each macro. With one pair and M6 straps 5.4 um apart, a macro's M5 strap
