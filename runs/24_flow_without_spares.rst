@@ -229,6 +229,28 @@ B ECO                       00:36       11.9       25.9
 B finish and GDS            00:48       3.6        4.7
 ==========================  ==========  =========  ========
 
+Read after release 1.2
+======================
+
+On 23 December 2026, after release 1.2, run 24's databases were read again
+(nothing was built):
+
+* ``make image-clock`` drew the clock nets of revision A's final database,
+  which equals run 25's byte for byte; the picture is
+  ``runs/clock_tree.png``, shown in *int_issue flow*, *Clock tree*.
+* ``make early NUM_THREADS=4`` on the placed database: lock, placement,
+  constrained (19 of 19), exceptions (3 of 3) and sdc (21 of 21) pass, with
+  14 exceptions over 1,066 of 30,572 timed endpoints. An early run ends
+  SIGNOFF PARTIAL by design, the other checks not run.
+* Orientations of revision A's cells of LEF class CORE, counted with
+  ``getOrient`` in a scratch OpenROAD session: ``5_place.odb`` holds 20,763
+  cells in ``R0``, 20,470 in ``MX``, 13,064 in ``MY`` and 12,760 in
+  ``R180``; ``6_cts.odb`` holds
+  35,568 and 34,991 in ``R0`` and ``MX`` and none mirrored, and
+  ``9_final.odb`` 35,589 and 35,019. The placement stage's
+  ``optimize_mirroring`` (26,058 cells, HPWL -1.1%) is undone by the clock
+  tree stage's legalization (run 25 record).
+
 .. figure:: 24_routed_b.png
    :alt: routed layout of run 24's revision B
 

@@ -38,9 +38,28 @@ no miss``. ``signoff/pending`` and ``tb/pending`` stay empty.
 Against run 24 and release 1.1
 ==============================
 
-Every checkpoint from synthesis on equals run 24's where it was compared: the
-synthesized netlist, the scan, global-route and detailed-route databases by
-checksum, and the final netlists of both revisions byte for byte.
+Every checkpoint of both revisions was compared with run 24's by checksum.
+All are equal but the placement stage's (``5_place.odb`` and its
+``5_place.def``): the synthesized netlists of both revisions, the scan,
+floorplan, power grid, global placement, clock tree, global route, detailed
+route and ECO databases, the final databases, DEF and netlists. The SPEF
+files differ only in their ``*DATE`` line, and the GDS files only in the
+date fields of the library and structure headers (compared with those
+fields left out, by a scratch comparison that is not committed).
+
+The placement difference is one cell's orientation. The two DEF files
+differ in one line: ``_107943_`` (AND2x2, at 68.094, 15.930 um, the same
+place) stands ``FS`` in run 24 and ``S`` in run 25. The placement stage's
+``optimize_mirroring`` mirrored 26,058 cells in run 24 and 26,059 in run 25
+(HPWL 457,497.9 and 457,497.7 um); its choice for that cell went the other
+way, and why was not traced. The clock tree stage's legalization puts
+every cell back in its row's orientation, so
+``6_cts.odb`` and every later checkpoint are equal. Read on run 24's
+databases, ``5_place.odb`` holds 12,760 cells in ``S`` and 13,064 in ``FN``
+(mirrored), and ``6_cts.odb`` and ``9_final.odb`` hold none: the placement
+stage's mirroring (HPWL -1.1%) does not reach the clock tree or the routed
+design. The README lists this as open.
+
 ``flow/compare_reports.py`` on the release reports and run 24's reads
 every figure equal for both revisions (only the RTL simulation's wall time
 differs). So the figures of release 1.2 are run 24's.

@@ -82,6 +82,8 @@ metal-only revision B did not end in a database.
 Run 24 is the flow of 16a2ce6, main without the spare stage, the tap buffers
 and the metal-only flow, from synthesis, read like run 17 on revision A, with
 revision B by ``make revision-b-eco``; both were signed off with
-``--record`` for release 1.2.
+``--record`` for release 1.2. Its databases were read again after release
+1.2 for the clock tree picture, ``make early`` and the cells' orientations
+(run 24 record).
 Run 25 is ``make release`` from a clean checkout like run 19, on the flow of
 run 24; its row gives revision A, and it reproduces run 24 figure for figure.

@@ -21,8 +21,9 @@ ports in [the interface document](doc/interface.rst), the plan review in
 
 Release 1.2 is the current release: `make release RELEASE=1.2` from a fresh
 clone of main at 9aae99d with the build folder empty (run 25), recorded by
-the commit that adds [the run 25 record](runs/25_release_1_2.rst) and tagged
-`v1.2`. It is main's flow without spare cells, with revision B's route keeping
+commit f318dcc, which adds [the run 25 record](runs/25_release_1_2.rst), and
+tagged `v1.2`. The figures in this README are run 25's; the commits after
+f318dcc change documents and pictures only. It is main's flow without spare cells, with revision B's route keeping
 every clock wire. A tag may not travel with the repository, so the commit is
 the reference. Release 1.1 is recorded by commit 0ca743e (run 19, built at
 5498228, tag `v1.1`), and release 1.0 by commit aaf92c7 (run 15, built at
@@ -72,6 +73,8 @@ Open:
 | Item | State |
 |---|---|
 | issue rate of long operations | multiply stream 1.80 per cycle in revision A and 1.50 in B, load stream 1.64 and 1.34 (*int_issue specification*, *Depth*); awaiting the performance architects' decision on revision B |
+| hold margin after the ECO round | a weakness: hold at FF is met with +0.9 ps on revision A and +1.8 ps on B (run 25), against +3.1 ps in release 1.1. The ECO round's one round (`eco(rounds)` 1) starts at +0.8 ps on its own extraction, puts delay cells in front of the 21 endpoints under its 3 ps margin, repairs, and ends at +1.8 ps, short of that margin; sign-off reads 0.9 ps less. Sign-off's worst hold path, input port `rn_slot1[7]` to `u_rename_input.n_slot[99]`, was not under the margin at the round's start. The cause was not traced, and a second round was not tried (run 24 record) |
+| placement's mirroring | a weakness: the placement stage's `optimize_mirroring` mirrors about 26,000 cells (HPWL -1.1%), and the clock tree stage's legalization puts every cell back in its row's orientation, so the gain does not reach the routed design (run 25 record, read on run 24's databases). Its effect on timing and routing was not measured, and the flow is unchanged |
 | metal-only revision B on spare cells | not made after three attempts (runs 21 to 23), and withdrawn with the spare cells: both revisions ship before masks, so revision B stays a placement change (f3b9071; 6d2424a is the last commit with the spare flow). Best figures (run 23): revision A with spares and BUFx4 taps SIGNOFF PASS (setup +20.6 ps at SS, hold +3.3 ps at FF); the metal-only revision B kept setup at +20.6 ps, but its three route rounds ended with 19, 18 and 11 corner spacing misses against held wires, which the router does not check, and its accept path read +97.9 ps against 100 ps |
 
 ## Test command
