@@ -282,6 +282,12 @@ would find its stamp changed and run the flow again from there.
    * - ``make scan-enable-report``
      - the ``scan_en`` tree by level and its worst slews at SS, TT and FF on
        the global-route database (``SCAN_ENABLE_DATABASE`` names another)
+   * - ``flow/hold_trace.tcl``
+     - hold paths at FF to the endpoints named in ``HOLD_ENDPOINTS``, on
+       ``HOLD_DATABASE`` with ``HOLD_SPEF`` (or extracted in the session),
+       with the corners of ``HOLD_CORNERS`` loaded, so that the ECO round's
+       three-corner reading and sign-off's one-corner reading can be
+       compared; run by ``openroad`` directly, with no make target
    * - ``make image-clock``
      - the clock nets over the placement of the final database
        (``9_final_clock.png`` in the build folder; ``runs/clock_tree.png``

@@ -116,7 +116,10 @@ the release (run 25 record). An item last measured by an earlier run says so.
        wires cut inside a pin with 0 violations, and ended at +20.9 ps of
        setup and +1.8 ps of hold on its own extraction, where sign-off reads
        +20.9 and +0.9 ps. Hold ends short of the round's 3 ps margin (README,
-       open).
+       open): the round's own route took 1.13 fF of coupling off the worst
+       endpoint's net, and sign-off's port budgets then count from a
+       reference register 1.0 ps earlier at FF (traced with
+       ``flow/hold_trace.tcl``, run 24 record).
    * - own checks (scan shift, four-state reset, SLVT share, port clocks)
      - pass on both revisions (run 25): port-clock window 25.3, 18.3 and
        18.5 ps at SS, TT and FF on revision A. Release 1.0 failed the window

@@ -148,7 +148,8 @@ The differences, by cause:
   ``u_rename_input.n_slot[99]``, which was not among the 21 at the round's
   start: the round's 62 cells and the 150 nets and 158 nets with wires cut
   inside a pin that it routed again changed its neighbours' wires. The cause
-  was not traced further. Revision B's hold (+1.8 ps) follows revision A's.
+  was traced after release 1.2 (`Hold at the worst endpoint`_ below).
+  Revision B's hold (+1.8 ps) follows revision A's.
 * Setup at SS gains 0.2 ps on revision A (+20.9 ps), from the same round.
   The cell count and area are equal; the round changed 62 cells here.
 * Revision B gains 1.1 ps of setup at SS (+12.9 ps) and loses 4.6 ps on the
@@ -250,6 +251,67 @@ On 23 December 2026, after release 1.2, run 24's databases were read again
   ``9_final.odb`` 35,589 and 35,019. The placement stage's
   ``optimize_mirroring`` (26,058 cells, HPWL -1.1%) is undone by the clock
   tree stage's legalization (run 25 record).
+
+Hold at the worst endpoint
+--------------------------
+
+Sign-off's worst hold path at FF, from ``rn_slot1[7]`` to
+``u_rename_input.n_slot[99]``, was read with ``flow/hold_trace.tcl`` on the
+detailed-route database (before the ECO round, extracted in the session) and
+on the final database, with SS, TT and FF loaded in one session as the ECO
+round measures, and with FF alone as each sign-off session does::
+
+    HOLD_DATABASE=build/int_issue/9_final.odb HOLD_SPEF=build/int_issue/9_final.spef \
+    HOLD_CORNERS=fast HOLD_ENDPOINTS='u_rename_input.n_slot[99]$_DFF_P_/D' \
+    openroad -no_init -threads 2 -exit flow/hold_trace.tcl
+
+with ``DESIGN``, ``QUEUE_DEPTH``, ``PLATFORM_DIR`` and ``BUILD_DIR`` set as
+``flow/config.mk`` exports them (``HOLD_SPEF=extract`` and
+``HOLD_EXTRACTED`` for the detailed-route database).
+
+==========================  ==========  =======================  ===========  =========  ========
+Database, parasitics        Corners     Reference register,      Load of      Hold time  Slack
+                                        arrival at FF (ps)       hold12545    (ps)       (ps)
+                                                                 (fF)
+==========================  ==========  =======================  ===========  =========  ========
+detailed route, extracted   SS, TT, FF  ``head_slot[70]``,       3.93         6.09       +3.02
+                                        153.14
+detailed route, extracted   FF          ``x1_copy[5]``, 153.20   3.93         6.09       +3.09
+final, finish stage's SPEF  SS, TT, FF  ``r_slot[66]``, 153.10   3.19         6.34       +1.76
+final, finish stage's SPEF  FF          ``payload[44]``, 152.22  3.19         6.34       +0.87
+final, sign-off's FF SPEF   FF          ``payload[44]``, 152.22  3.19         6.34       +0.87
+==========================  ==========  =======================  ===========  =========  ========
+
+The worst endpoint before the round was ``n_slot[100]``, +0.76 ps with three
+corners loaded (+0.82 with FF alone), the round's ``+0.8 ps``. The finish
+stage's SPEF and sign-off's FF SPEF give the same figures. The path lost
+2.2 ps in two ways, each of about 1 ps:
+
+* Coupling. ``n_slot[99]`` read +3.02 ps at the round's start, over the 3
+  ps margin, so it got no delay cell. The net from ``hold12545`` to it
+  (``net12539``, unchanged by the round) runs 10.3 um on M5 at x = 145.644
+  um, between the M5 runs of the nets into ``n_slot[100]`` (x = 145.740 um)
+  and ``n_slot[105]`` (x = 145.596 um). Both of those were under the
+  margin; the round put delay cells behind them and routed them again on
+  other tracks. ``net12539`` lost their 1.13 fF of coupling (3.35 to 2.61
+  fF in the SPEF), so ``hold12545`` and its wire became 0.97 ps faster,
+  and the register's hold time rose by 0.25 ps with the sharper slew.
+* Reference register. The port budgets count from the register nearest the
+  mean clock arrival, which the constraints pick when they are read, in
+  each session. On the final database a session with FF alone picks
+  ``u_issue_queue.payload_bank[0].payload[44]``, 152.22 ps at FF, where
+  before the round it picked
+  ``lane_slot[1].u_lane.for_lane[2].x1_copy[5]``, 153.20 ps: every input
+  port's hold path at FF starts 0.98 ps earlier. The round's own session,
+  with three corners loaded, picks ``lane_slot[0].u_lane.r_slot[66]``
+  (153.10 ps at FF), so it reads +1.76 ps where sign-off reads +0.87 ps.
+
+A single round cannot see either: its repair is judged before its route,
+which takes coupling off the neighbours of the nets that it changes, and its
+three-corner reading does not pick the reference register that a one-corner
+reading picks. ``make hold-report`` and the flow are unchanged.
+``flow/hold_trace.tcl`` stops on a pin that does not exist (seen with
+``HOLD_ENDPOINTS=no_such_cell/D``).
 
 .. figure:: 24_routed_b.png
    :alt: routed layout of run 24's revision B
