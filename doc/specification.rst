@@ -1091,7 +1091,8 @@ From the root a binary trunk runs along the strip. Each trunk buffer drives two
 buffers at the centres of its two halves, for three levels, so that eight taps
 stand at the centres of eight equal slices of the core, about 37 um apart.
 Every tap is the same number of buffers and the same wire length from the root.
-The root, trunk and tap buffers are BUFx16f.
+The root and trunk buffers are BUFx16f. The taps start as BUFx16f and are
+sized by the balance below (BUFx5 to BUFx16f in release 1.2).
 
 Each tap drives branch buffers, and each branch drives leaves. A leaf is one of
 the following:
@@ -1108,18 +1109,29 @@ the register tree.
 
 The lanes' result copies are sliced by bit and follow their interleaved pins
 over about 197 um, so the registers of one gate can span several taps. Such a
-gate is cloned once per leaf group. A clone is an ICGx1 (LVT) with the enable
-and test enable of the netlist's gate, which keeps its own name and serves the
-first group. Equivalence checking accepts the clones. A clone whose registers
-see more than 66 ps of slew at SS (about 56 ps at TT) is split in two.
+gate is cloned once per leaf group. A gate's registers are grouped over the
+whole strip, and each group hangs on the tap nearest its centre; a group is
+not cut for its diameter alone into parts of fewer than two registers. A
+clone has the enable and test enable of the netlist's gate, which keeps its
+own name and serves the first group, and is sized from ICGx1 to ICGx3 (LVT)
+by the balance (926 clones in release 1.2: 334 ICGx1, 374 ICGx2 and 218
+ICGx3). Equivalence checking accepts the clones. A clone whose registers see
+more than 66 ps of slew at SS (about 56 ps at TT) is split in two.
 
-Once the structure is placed, the buffers are sized level by level (taps, then
-branches, then leaves) towards the median register arrival at SS. No buffer is
-sized below the size that keeps its load within the slew limit. Clock gates keep
-their size and are balanced through their branches.
+Once the structure is placed, it is balanced level by level (taps, then
+branches, then leaves with the clock gates and clones) towards the mean clock
+arrival at SS over every register and macro clock pin of the core clock. Each
+buffer or gate is judged by the mean arrival of all the clock pins below it,
+and moves at most one size a pass (*int_issue flow*, *Core clock balance*).
+No buffer is sized below the size that keeps its load within the slew limit.
+A leaf or clone that stays more than 16 ps early at its smallest size gets a
+BUFx2 pad ahead of it (16 pads in release 1.2). The port registers then lie
+within 13.4 ps of the mean at SS (run 25), well inside the 53 ps that the
+port budgets allow.
 
-Leaves that clock port registers are sized by those registers alone, since the
-port budgets count from the mean arrival.
+Release 1.0 sized the buffers towards the median register arrival, judged a
+leaf that clocks port registers by those registers alone, and kept every
+clone at ICGx1; release 1.1 replaced that balance with the one above.
 
 ``scan_en`` has a distribution of its own, built after the clock structure: the
 port buffer at its pin, one BUFx16f trunk buffer per tap region, BUFx8 branches
