@@ -63,7 +63,8 @@ specification*, *Clock tree* (trunk, eight taps, branches, leaves and the clock
 gates cloned into the leaves) and then sizes its buffers. The picture shows
 the clock nets of release 1.2 over its placement: it is drawn by ``make
 image-clock`` from run 24's final database, which equals run 25's byte for
-byte. Its legend names the levels.
+byte. Its legend names the levels; "pad or other" marks the 16 pads of the
+balance.
 
 .. figure:: ../runs/clock_tree.png
    :alt: core clock tree of release 1.2 (run 24, equal to run 25)

@@ -39,8 +39,9 @@ Clocks and budgets
 (100 MHz, asynchronous to ``clk``) on the west edge. In mode ``shift`` both are
 driven at 100 MHz from one source. Inside the block ``clk`` drives a balanced
 trunk along the strip with eight taps, and every register and macro clock pin
-is the same number of cells below the pin (see *int_issue specification*,
-*Clock tree*). The input and output delays, drivers and loads that the block is
+is the same number of cells below the pin, but for those behind 16 pads that
+balance early leaves and clones, one cell deeper (see *int_issue
+specification*, *Clock tree*). The input and output delays, drivers and loads that the block is
 closed against are given in *int_issue interfaces*, *Timing budgets*. They
 count from the mean clock arrival at the block's port registers, which are not
 clock gated and lie within 53 ps of that mean at every corner. The Liberty view

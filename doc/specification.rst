@@ -1102,7 +1102,9 @@ the following:
 - a buffer for the two clock pins of one macro.
 
 Gate leaves have branches of their own with a stronger buffer. Every register
-and macro clock pin is therefore the same number of cells below the port. A
+and macro clock pin is therefore the same number of cells below the port,
+except those behind the pads that the balance puts ahead of a few early leaves
+and clones (see below), which are one cell deeper. A
 clock gate stands where an ungated register's leaf buffer stands, at the same
 depth, inside the local tree of the registers that it gates. The macros hang on
 the register tree.

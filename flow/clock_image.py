@@ -69,7 +69,7 @@ if die is None or not (counts.get("wire") or counts.get("line")):
 
 # legend below the die
 text_layer = layout.layer(4, 0)
-labels = {"trunk": "trunk", "tap": "tap", "branch": "branch", "leaf": "leaf", "gate": "clock gate", "tree": "tree builder", "cfg_clk": "cfg_clk tree"}
+labels = {"trunk": "trunk", "tap": "tap", "branch": "branch", "leaf": "leaf", "gate": "clock gate", "tree": "pad or other", "cfg_clk": "cfg_clk tree"}
 x = die.left
 y = die.bottom - 4
 for name, label in labels.items():
