@@ -22,9 +22,11 @@ ports in [the interface document](doc/interface.rst), the plan review in
 Release 1.2 is the current release: `make release RELEASE=1.2` from a fresh
 clone of main at 9aae99d with the build folder empty (run 25), recorded by
 commit f318dcc, which adds [the run 25 record](runs/25_release_1_2.rst), and
-tagged `v1.2`. The figures in this README are run 25's; the commits after
-f318dcc change documents and pictures only. It is main's flow without spare cells, with revision B's route keeping
-every clock wire. A tag may not travel with the repository, so the commit is
+tagged `v1.2`. The figures in this README are run 25's. The commits after
+f318dcc change documents and pictures, add the report script
+`flow/hold_trace.tcl` and relabel the legend of `flow/clock_image.py`; the
+build runs neither script. Release 1.2 is main's flow without spare cells,
+with revision B's route keeping every clock wire. A tag may not travel with the repository, so the commit is
 the reference. Release 1.1 is recorded by commit 0ca743e (run 19, built at
 5498228, tag `v1.1`), and release 1.0 by commit aaf92c7 (run 15, built at
 d855407).
