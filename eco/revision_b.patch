@@ -1,5 +1,5 @@
 diff --git a/rtl/int_issue.sv b/rtl/int_issue.sv
-index 08c4180..4be8684 100644
+index 4cfb1f0..98e03bb 100644
 --- a/rtl/int_issue.sv
 +++ b/rtl/int_issue.sv
 @@ -86,6 +86,7 @@ module int_issue
@@ -10,7 +10,7 @@ index 08c4180..4be8684 100644
    logic                        head_accept;
    logic [2:0]                  accept_x1;
    logic [2:0]                  accept_x2;
-@@ -229,6 +230,7 @@ module int_issue
+@@ -230,6 +231,7 @@ module int_issue
      .source_ready    (source_ready),
      .lane_disable    (lane_disable),
      .free_count      (queue_free[FREE_BITS-1:0]),
@@ -18,7 +18,7 @@ index 08c4180..4be8684 100644
      .r_write         (r_write),
      .r_run_x2        (r_run_x2),
      .r_dst_tag       (r_dst_tag),
-@@ -386,8 +388,6 @@ module int_issue
+@@ -388,8 +390,6 @@ module int_issue
  
    // A queue entry belongs to an operation older than the head group, so the
    // queue is empty when the head group holds the oldest unretired operation.
@@ -28,10 +28,10 @@ index 08c4180..4be8684 100644
                               || (head_slot_valid[1] && (head_slot[1][ROB_ID_LSB +: ROB_ID_BITS] == rob_head))
                               || (head_slot_valid[2] && (head_slot[2][ROB_ID_LSB +: ROB_ID_BITS] == rob_head));
 diff --git a/rtl/ready_check.sv b/rtl/ready_check.sv
-index 4caf065..fac1d1c 100644
+index 1d4ddc9..68f6956 100644
 --- a/rtl/ready_check.sv
 +++ b/rtl/ready_check.sv
-@@ -14,6 +14,7 @@ module ready_check
+@@ -15,6 +15,7 @@ module ready_check
    input  logic [2:0][1:0]                     source_ready,
    input  logic                                lane_disable,
    input  logic [$clog2(QUEUE_DEPTH + 1)-1:0]  free_count,
@@ -39,7 +39,7 @@ index 4caf065..fac1d1c 100644
  
    // lane stages, lane k carries slot k
    input  logic [2:0]                          r_write,
-@@ -44,6 +45,7 @@ module ready_check
+@@ -45,6 +46,7 @@ module ready_check
    localparam int PICK_IMM = 7;
    localparam int PICK_CARRIED = 6;
    localparam int ENTRIES_PER_GROUP = 3;
@@ -47,7 +47,7 @@ index 4caf065..fac1d1c 100644
    localparam int COUNT_BITS = $clog2(QUEUE_DEPTH + 1);
  
    logic [2:0][1:0][6:0] source_tag;
-@@ -70,6 +72,7 @@ module ready_check
+@@ -71,6 +73,7 @@ module ready_check
  
    logic [1:0]           claimed_by_r;
    logic                 entries_free;
@@ -55,7 +55,7 @@ index 4caf065..fac1d1c 100644
  
    // head fields
    always_comb begin
-@@ -159,10 +162,13 @@ module ready_check
+@@ -160,10 +163,13 @@ module ready_check
    end
  
    // head accept

@@ -75,6 +75,7 @@ module front_queue
     for (genvar half = 0; half < 2; half++) begin : part
       sram_32x46 memory (
         .clk           (clk),
+        .scan_en       (scan_en),
         .read_enable   (read_enable),
         .read_address  (read_row),
         .read_data     (read_slot[slot][HALF_BITS*half +: HALF_BITS]),

@@ -223,6 +223,7 @@ module int_issue
     .clk             (clk),
     .core_reset      (core_reset),
     .flush           (flush),
+    .scan_en         (scan_en),
     .head_valid      (head_valid),
     .head_slot_valid (head_slot_valid),
     .head_slot       (head_slot),
@@ -335,6 +336,7 @@ module int_issue
   reorder_buffer u_reorder_buffer (
     .clk              (clk),
     .core_reset       (core_reset),
+    .scan_en          (scan_en),
     .n_valid          (n_valid),
     .n_slot           (n_slot),
     .lane_done_valid  (lane_done_valid),
@@ -393,7 +395,7 @@ module int_issue
                              || (head_slot_valid[2] && (head_slot[2][ROB_ID_LSB +: ROB_ID_BITS] == rob_head));
 
   oldest_in_head_queue_empty: assert property (
-    @(posedge clk) disable iff (flush || core_reset) !head_holds_oldest || queue_empty
+    @(posedge clk) disable iff (flush || core_reset || scan_en) !head_holds_oldest || queue_empty
   );
 
 endmodule

@@ -409,42 +409,42 @@ module issue_queue
   end
 
   // assertions
-  insert_has_room: assert property (@(posedge clk) disable iff (core_reset)
+  insert_has_room: assert property (@(posedge clk) disable iff (core_reset || scan_en)
     $countones(insert_valid) <= free_count);
 
-  free_count_follows_valid: assert property (@(posedge clk) disable iff (core_reset)
+  free_count_follows_valid: assert property (@(posedge clk) disable iff (core_reset || scan_en)
     free_count == 6'(QUEUE_DEPTH - $countones(entry_valid)));
 
   for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : ready_state_check
-    ready_follows_state: assert property (@(posedge clk) disable iff (core_reset)
+    ready_follows_state: assert property (@(posedge clk) disable iff (core_reset || scan_en)
       ready[i] == (entry_valid[i] & ~entry_issued[i] & ~hold_current[i] & ~|depend[i]));
   end
 
-  grant_first_one_hot: assert property (@(posedge clk) disable iff (core_reset)
+  grant_first_one_hot: assert property (@(posedge clk) disable iff (core_reset || scan_en)
     (grant[0] & (grant[0] - 1'b1)) == '0);
 
-  grant_second_one_hot: assert property (@(posedge clk) disable iff (core_reset)
+  grant_second_one_hot: assert property (@(posedge clk) disable iff (core_reset || scan_en)
     (grant[1] & (grant[1] - 1'b1)) == '0);
 
-  grant_distinct: assert property (@(posedge clk) disable iff (core_reset)
+  grant_distinct: assert property (@(posedge clk) disable iff (core_reset || scan_en)
     (grant[0] & grant[1]) == '0);
 
-  grant_in_age_order: assert property (@(posedge clk) disable iff (core_reset)
+  grant_in_age_order: assert property (@(posedge clk) disable iff (core_reset || scan_en)
     (grant[1] == '0) || (grant[0] != '0));
 
-  wake_distinct: assert property (@(posedge clk) disable iff (core_reset)
+  wake_distinct: assert property (@(posedge clk) disable iff (core_reset || scan_en)
     (wake_valid != 2'b11) || (wake_entry[4:0] != wake_entry[9:5]));
 
-  insert_allocated: assert property (@(posedge clk) disable iff (core_reset)
+  insert_allocated: assert property (@(posedge clk) disable iff (core_reset || scan_en)
     $countones(entry_write) == $countones(insert_valid));
 
   for (genvar k = 0; k < 2; k++) begin : wake_check
-    wake_names_issued_entry: assert property (@(posedge clk) disable iff (core_reset)
+    wake_names_issued_entry: assert property (@(posedge clk) disable iff (core_reset || scan_en)
       !wake_valid[k] || ((wake_port_hit[k] & entry_valid & entry_issued & ~entry_single) != '0));
   end
 
   for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : row_check
-    freed_column_clear: assert property (@(posedge clk) disable iff (core_reset)
+    freed_column_clear: assert property (@(posedge clk) disable iff (core_reset || scan_en)
       !entry_valid[i] || ((depend[i] & ~entry_valid) == '0));
   end
 

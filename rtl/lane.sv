@@ -348,22 +348,23 @@ module lane
   assign x2_outcome = execute(x2_control, x2_source[0], x2_source[1]);
   assign x2_value = x2_run_x2 ? x2_outcome[XLEN-1:0] : x1_results[LANE];
 
+  // the reorder entry is marked done, and a mispredicted branch faulted, at the end of X2
+  assign done_valid = x2_valid;
+  assign done_rob_id = x2_rob_id;
+  assign done_fault = x2_branch && (x2_outcome[XLEN] != x2_pred_taken);
+
   // W: port registers, not clock gated
   always_ff @(posedge clk) begin
     if (core_reset || flush) begin
       res_valid <= 1'b0;
-      done_valid <= 1'b0;
     end else begin
       res_valid <= x2_write && !flush_now;
-      done_valid <= x2_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     x2_result <= x2_value;
     res_tag <= x2_dst_tag;
-    done_rob_id <= x2_rob_id;
-    done_fault <= x2_branch && (x2_outcome[XLEN] != x2_pred_taken);
   end
 
   // result copies, one for the selects of each lane
@@ -397,11 +398,11 @@ module lane
 
   // select codes are one-hot for the operations that use them
   for (genvar s = 0; s < 2; s++) begin : select_check
-    assert property (@(posedge clk) disable iff (core_reset || flush)
+    assert property (@(posedge clk) disable iff (core_reset || flush || scan_en)
       $countones(r_pick[s]) <= 1);
-    assert property (@(posedge clk) disable iff (core_reset || flush)
+    assert property (@(posedge clk) disable iff (core_reset || flush || scan_en)
       !x1_lane || $countones(x1_select_x1[s]) == 1);
-    assert property (@(posedge clk) disable iff (core_reset || flush)
+    assert property (@(posedge clk) disable iff (core_reset || flush || scan_en)
       !(x2_valid && x2_run_x2) || $countones(x2_select_x2[s]) == 1);
   end
 

@@ -6,6 +6,7 @@ module ready_check
   input  logic                                clk,
   input  logic                                core_reset,
   input  logic                                flush,
+  input  logic                                scan_en,
 
   // head group
   input  logic                                head_valid,
@@ -187,10 +188,10 @@ module ready_check
   // tags in flight are unique, and a tag with its scoreboard bit set has left the lanes
   for (genvar k = 0; k < 3; k++) begin : slot_check
     for (genvar s = 0; s < 2; s++) begin : source_check
-      assert property (@(posedge clk) disable iff (core_reset || flush)
+      assert property (@(posedge clk) disable iff (core_reset || flush || scan_en)
         !(head_valid && head_slot_valid[k] && source_valid[k][s])
         || $countones({from_r[k][s], from_x1[k][s], from_x2[k][s], from_group[k][s]}) <= 1);
-      assert property (@(posedge clk) disable iff (core_reset || flush)
+      assert property (@(posedge clk) disable iff (core_reset || flush || scan_en)
         !(head_valid && head_slot_valid[k] && source_valid[k][s] && source_ready[k][s])
         || !in_lanes[k][s]);
     end

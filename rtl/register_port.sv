@@ -168,7 +168,7 @@ module register_port (
 
   // read data holds while the cfg_clk side may sample it
   read_data_stable: assert property (
-    @(posedge clk) disable iff (core_reset) !$past(acknowledge) || $stable(read_data)
+    @(posedge clk) disable iff (core_reset || scan_en) !$past(acknowledge) || $stable(read_data)
   );
 
 endmodule

@@ -3,6 +3,7 @@ module reorder_buffer
 (
   input  logic                        clk,
   input  logic                        core_reset,
+  input  logic                        scan_en,
 
   input  logic [2:0]                  n_valid,
   input  logic [2:0][SLOT_BITS-1:0]   n_slot,
@@ -132,6 +133,7 @@ module reorder_buffer
 
     sram_32x46 memory (
       .clk           (clk),
+      .scan_en       (scan_en),
       .read_enable   (read_enable[bank]),
       .read_address  (read_row[bank]),
       .read_data     (read_record[bank]),

@@ -1,5 +1,6 @@
 module sram_32x46 (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        read_enable,
   input  logic [4:0]  read_address,
   output logic [45:0] read_data,
@@ -23,7 +24,7 @@ module sram_32x46 (
 
   // the macro returns undefined data for a row written at the read edge
   read_write_collision: assert property (
-    @(posedge clk) !(read_enable && write_enable && (read_address == write_address))
+    @(posedge clk) disable iff (scan_en) !(read_enable && write_enable && (read_address == write_address))
   );
 
 endmodule

@@ -243,6 +243,9 @@ module int_issue_tb;
   int measure_head_idle = 0;
   int latency_sent = -1;
   int latency_result = -1;
+  int latency_retired = -1;
+  int latency_flush = -1;
+  bit shifting = 1'b0;
   int last_progress = 0;
   int marked_seq = -1;
   int trace_from = -1;
@@ -1096,6 +1099,8 @@ module int_issue_tb;
       end
       seq = p.serial;
       rob = p.slot[6:0];
+      if (ops[seq].mark == MARK_LATENCY && latency_retired < 0)
+        latency_retired = now;
       if (ops[seq].sent_cycle < 0)
         fail($sformatf("rob_id %0d retired before it was sent", rob));
       if (ops[seq].issue_count != 0) begin
@@ -1131,6 +1136,8 @@ module int_issue_tb;
     template_t again[$];
     if (rt_flush !== 1'b1)
       return;
+    if (latency_sent >= 0 && latency_flush < 0 && !reset_window)
+      latency_flush = now;
     last_progress = now;
     squash_window();
     if (!reset_window) begin
@@ -1211,7 +1218,7 @@ module int_issue_tb;
     now = cycle;
     if (now >= trace_from && now <= trace_to)
       trace(now);
-    if (now >= 4) begin
+    if (now >= 4 && !shifting) begin
       check_ports(now);
       if (reset_window && reset_rise_cycle >= 0 && now > reset_rise_cycle + 1 && !rt_flush)
         reset_window = 1'b0;
@@ -1237,6 +1244,10 @@ module int_issue_tb;
           measure_head_idle++;
       end
     end
+    if (shifting) begin
+      wk_valid <= '0;
+      last_progress = now;
+    end
     if (rt_flush !== 1'b0 || north_rst)
       north_valid <= '0;
     else begin
@@ -1245,9 +1256,9 @@ module int_issue_tb;
                      (candidate_size == 3 ? 3'b111 : candidate_size == 2 ? 3'b011 : 3'b001) :
                      3'b000;
     end
-    rn_slot0 <= candidate_slot[0];
-    rn_slot1 <= candidate_slot[1];
-    rn_slot2 <= candidate_slot[2];
+    rn_slot0 <= shifting ? 92'({$urandom, $urandom, $urandom}) : candidate_slot[0];
+    rn_slot1 <= shifting ? 92'({$urandom, $urandom, $urandom}) : candidate_slot[1];
+    rn_slot2 <= shifting ? 92'({$urandom, $urandom, $urandom}) : candidate_slot[2];
     if (model.pending() == 0)
       last_progress = now;
     if (now - last_progress > 800 + slow_cycles) begin
@@ -1457,7 +1468,7 @@ module int_issue_tb;
   end
 
   // the acknowledged read data must not move
-  assert property (@(posedge cfg_clk) disable iff (cfg_rst_n !== 1'b1)
+  assert property (@(posedge cfg_clk) disable iff (cfg_rst_n !== 1'b1 || scan_en)
                    (cfg_ack === 1'b1 && $past(cfg_ack) === 1'b1) |-> $stable(cfg_rdata))
   else $error("cfg_rdata changed while cfg_ack was high");
 
@@ -1766,6 +1777,33 @@ module int_issue_tb;
     latency = latency_result - latency_sent;
   endtask
 
+  // a lane operation is done at the end of X2 and retires in W, so it is on rt_ one cycle after
+  // res_; a mispredicted branch in a lane is on rt_ with its flush in that cycle
+  task automatic check_lane_retirement();
+    for (int kind = 0; kind < 2; kind++) begin
+      template_t t;
+      wait_drained();
+      latency_sent = -1;
+      latency_retired = -1;
+      latency_flush = -1;
+      if (kind == 0)
+        t = filler();
+      else
+        t = branch(OP_BNE, base_reg(), base_reg(), 1'b1);
+      t.mark = MARK_LATENCY;
+      t.expect_lane = 1;
+      push_group(t, .size(1));
+      wait_drained();
+      ops[ops.size() - 1].mark = 0;
+      if (latency_retired - latency_sent != 7)
+        fail($sformatf("a lane operation sent alone on rn_ in cycle %0d retired on rt_ in cycle %0d, expected %0d",
+                       latency_sent, latency_retired, latency_sent + 7));
+      if (kind == 1 && latency_flush - latency_sent != 7)
+        fail($sformatf("a mispredicted lane branch sent alone on rn_ in cycle %0d flushed in cycle %0d, expected %0d",
+                       latency_sent, latency_flush, latency_sent + 7));
+    end
+  endtask
+
   task automatic start_window(input int settle);
     wait_cycles(settle);
     measure_cycles = 0;
@@ -1796,6 +1834,7 @@ module int_issue_tb;
       if (latency > worst)
         worst = latency;
     end
+    check_lane_retirement();
 
     // independent lane operations, three per group
     push_independent(700, 1);
@@ -2545,6 +2584,52 @@ module int_issue_tb;
       register_read(ADDR_FLUSHES);
       register_read(ADDR_ISSUES);
       wait_registers();
+    end
+    test_shift_then_reset();
+  endtask
+
+  // mode shift in mid-traffic with the assertions on: both clocks at 100 MHz, scan_en high and
+  // scan_in moving while the head waits behind a full queue and the idle rename slots change,
+  // then both resets with their clocks running and traffic again
+  task automatic test_shift_then_reset();
+    real functional_period;
+    for (int round = 0; round < 2; round++) begin
+      random_mode = 1'b1;
+      wait_cycles(random_range(200, 400));
+      wait_drained();
+      // the last group waits at H with nothing behind it, so the head register's next load
+      // would come from the N register
+      slow_cycles = 400;
+      push_blockade((QUEUE_DEPTH - 1 - ACCEPT_FREE) / 3 + 2);
+      wait_cycles(40);
+      north_rst = 1'b1;
+      script.delete();
+      shifting = 1'b1;
+      functional_period = period_ns;
+      @(negedge clk);
+      period_ns = 10.0;
+      scan_en = 1'b1;
+      repeat (300) begin
+        @(negedge clk);
+        scan_in = 8'($urandom);
+      end
+      core_reset_assert();
+      cfg_rst_n = 1'b0;
+      wait_cycles(4);
+      scan_en = 1'b0;
+      scan_in = '0;
+      period_ns = functional_period;
+      wait_cycles(60);
+      shifting = 1'b0;
+      cfg_rst_n = 1'b1;
+      core_reset_release();
+      register_read(ADDR_CONTROL, CHECK_EXACT, 32'd0);
+      release_north(0);
+      slow_cycles = 60;
+      random_mode = 1'b1;
+      wait_cycles(300);
+      wait_drained();
+      read_all_counters();
     end
   endtask
 

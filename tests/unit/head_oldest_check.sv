@@ -4,6 +4,7 @@ module head_oldest_check #(
   input logic                   clk,
   input logic                   core_reset,
   input logic                   flush,
+  input logic                   scan_en,
   input logic [2:0]             head_slot_valid,
   input logic [2:0][91:0]       head_slot,
   input logic [6:0]             rob_head,
@@ -23,13 +24,13 @@ module head_oldest_check #(
   end
 
   // the cycles in which revision B's reorder head term could let the head group through
-  queue_empty_at_oldest: assert property (@(posedge clk) disable iff (core_reset || flush)
+  queue_empty_at_oldest: assert property (@(posedge clk) disable iff (core_reset || flush || scan_en)
     holds_oldest |-> (entry_valid == '0 && free_count == 6'(QUEUE_DEPTH) && claimed == '0))
   else $error("head group holds rob_id %0d with %0d queue entries valid, free count %0d, %0d claimed",
               rob_head, $countones(entry_valid), free_count, claimed);
 
   always @(posedge clk)
-    if (!core_reset && !flush && holds_oldest)
+    if (!core_reset && !flush && !scan_en && holds_oldest)
       cycles_checked++;
 
   final $display("head_oldest_check: %0d cycles with the reorder head in the head group", cycles_checked);
@@ -42,6 +43,7 @@ bind int_issue head_oldest_check #(
   .clk             (clk),
   .core_reset      (core_reset),
   .flush           (flush),
+  .scan_en         (scan_en),
   .head_slot_valid (head_slot_valid),
   .head_slot       (head_slot),
   .rob_head        (rob_head),
