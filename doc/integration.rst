@@ -109,7 +109,8 @@ The north:
 - sends nothing in a cycle with ``rt_flush`` high or in the cycle after, and
   restarts at ``rt_flush_rob_id``,
 - keeps no more than 128 operations unretired, counting retirements on ``rt_``,
-  and reuses a tag only after it has been returned on ``rt_freed_tag``.
+  and reuses a tag only after it has been returned on ``rt_freed_tag``, or
+  after its operation was squashed by a flush.
 
 The south:
 
@@ -163,13 +164,15 @@ wires, and ``make check-eco-cells`` compares them with revision A's.
 
 Revision B holds two more entries back from the accept, so streams of long
 operations issue more slowly. The workload run of the testbench measures, with
-the south at its stated latency L (see *int_issue specification*, *Depth*):
+the south at its stated latency L (see *int_issue specification*, *Depth*), the
+steady rates below to two decimals; a window of 400 cycles reads within 0.01 of
+them:
 
 =======================  ==========  ==========
 Stream, issues a cycle   Revision A  Revision B
 =======================  ==========  ==========
 multiplies (L = 3)       1.80        1.50
-loads (L = 4)            1.64        1.34
+loads (L = 4)            1.64        1.33
 =======================  ==========  ==========
 
 Single-cycle operations issue at two per cycle in both revisions, and both

@@ -176,7 +176,8 @@ request made in cycle h is answered on ``rf_operand`` in cycle h+1, within
 ``wk_`` in cycle h or earlier. The head group may stay at H for several cycles.
 The partition requests its sources again in each of them and uses only the
 answer to the last request. An answer for a tag that has no value yet is not
-used.
+used. ``rf_src_valid`` is high for each source with its valid bit set of each
+valid slot of the group at H, and low otherwise.
 
 Lane results
 ------------
@@ -250,7 +251,9 @@ dependents then. A result reported on ``wk_`` in cycle c reaches every operation
 issued in cycle c+1 or later and every ``rf_`` request made in cycle c or later.
 
 A branch issued on ``iss_`` is executed by the south, which reports a
-misprediction as a fault. A LOAD may report a fault. The partition discards
+misprediction as a fault. A LOAD, or any other operation issued on ``iss_``,
+may report a fault. ``wk_tag_valid`` of a faulting operation is free. The
+partition discards
 ``wk_`` in every cycle in which ``iss_flush`` is high, in the cycle after, and
 throughout a core reset. After ``iss_flush`` in cycle F the south may still
 report squashed operations in cycles F and F+1 and must report none from F+2.
@@ -281,7 +284,8 @@ is high. It then lowers ``cfg_req``, and the partition lowers ``cfg_ack``. A
 new request may start in the cycle after ``cfg_ack`` is seen low. The request
 crosses into ``clk`` through a two-stage synchronizer, the access is made in the
 core, and the acknowledge returns through a two-stage synchronizer. An access
-takes about eight ``cfg_clk`` cycles from request to acknowledge. ``cfg_rdata``
+takes at most eight ``cfg_clk`` cycles from request to acknowledge, unless a
+core reset holds it. ``cfg_rdata``
 is stable while ``cfg_ack`` is high, and reads zero after a write.
 
 =======  ==============  ====  ================================================
@@ -298,7 +302,7 @@ Address  Register        Mode  Contents
 
 Other addresses read zero and ignore writes. The counters are 32 bits, wrap,
 and count once per core cycle by the number of events in that cycle. A lane
-operation is counted when it leaves X2. With ``lane_disable`` set, no operation
+operation is counted in X2, also in a flush cycle. With ``lane_disable`` set, no operation
 executes in a lane. The bit is read in the cycle in which a group leaves H, so a
 change affects only groups that leave H after the write. Operations squashed by
 a flush are counted at each point they reached, except that nothing is written
@@ -325,6 +329,10 @@ Resets
 ``rst_n`` (core) and ``cfg_rst_n`` (register port) are asynchronous at the pins
 and are synchronized into their own domains by two flip-flops, after which
 they act synchronously. The clock of a domain must run while its reset is low.
+``cfg_clk`` may stop while ``cfg_rst_n`` is high, and an access under way
+completes when it runs again. After power-up both resets must be applied with
+their clocks running, and the register-port reset must act before the core
+reset ends.
 The core reset begins and ends two ``clk`` cycles after ``rst_n`` falls and
 rises, and the register-port reset two ``cfg_clk`` cycles after ``cfg_rst_n``.
 A register-port reset lasts at least two ``cfg_clk`` periods.
@@ -334,8 +342,9 @@ register: the front queue, the issue queue, the lanes, the reorder state and
 the counters are emptied or cleared, every scoreboard bit is set,
 ``lane_disable`` is cleared and the reorder head returns to ``rob_id`` 0. Its
 outputs are held as in the table below until four cycles after the
-synchronized reset ends. A core reset must last at least four ``cfg_clk``
-periods.
+synchronized reset ends: ``rt_flush`` is first low in the sixth cycle after the
+one in which ``rst_n`` rises, or the seventh when the synchronizer's first stage
+resolves late. A core reset must last at least four ``cfg_clk`` periods.
 
 ================================  =====================================
 Output                            Value during and four cycles after
@@ -357,7 +366,9 @@ meets a core reset returns either the value from before the reset or the value
 read after it, and never a mixture, because the read-data register is not reset.
 A write that meets a core reset is either made after the reset, or made before
 it and cleared by it. An access that meets a register-port reset is made once or
-not at all, and its acknowledge is not seen.
+not at all, and its acknowledge is not seen. ``cfg_ack`` can stay high until the
+register-port reset acts, and after that reset the requester starts a request
+only once it has seen ``cfg_ack`` low.
 
 Where requests meet
 ===================

@@ -227,7 +227,8 @@ lanes each. Only a producer that executes in a lane is counted. A producer that
 passes the lanes as an empty slot is not. A source that has no counted producer
 is ready when its scoreboard bit is set, and its operand then comes from the
 south's register file. A tag has at most one producer in flight, because the
-north reuses a tag only after it has been freed at retirement.
+north reuses a tag only after it has been freed at retirement or squashed by a
+flush.
 
 The distance of a producer is the number of cycles by which its group is
 ahead of the consumer's when the consumer leaves H, and it is 0 within a group.
@@ -369,7 +370,8 @@ the lowest-numbered free entries, in slot order. Each new entry is younger than
 the valid entries, and the slots of a group are ordered by slot number.
 
 The dependency row of a new entry has bit j set when entry j holds the
-producer of one of its valid sources. The producer is found by comparing the
+producer of one of its valid sources. A source counts when its valid bit is
+set, source 2 also with ``use_imm``. The producer is found by comparing the
 source tag with the destination tags of the valid entries, and of the older
 queue-bound slots written in the same cycle. This is the only tag compare in the
 queue. No bit is set for an entry that is freed in the same cycle, and a freed
@@ -396,14 +398,14 @@ Any other operation sets its issued bit when selected and keeps its entry until
 its completion, which names the entry. The completion input is registered, so
 the entry is freed and its column cleared at the end of the cycle after the
 completion is on ``wk_``. A dependent is then selected one cycle later and is on
-``iss_`` two cycles after the completion. This meets the rule that a completion
+``iss_`` three cycles after the completion. This meets the rule that a completion
 in cycle c reaches every operation issued in c+1 or later.
 
 Queue hold
 ----------
 
-A queue-bound operation whose source comes from a lane producer in the same
-group, or in the group in R or X1 when it leaves H, is written with a hold. It
+A queue-bound operation whose source, counted as in `Insert`_, comes from a lane
+producer in the same group, or in the group in R or X1 when it leaves H, is written with a hold. It
 is not selected before its group reaches W, which is three cycles after it is
 written in R. The lane result is then written into the south's register file
 before the operation is on ``iss_``. A producer at distance 3 or more writes
@@ -449,14 +451,15 @@ their entry at selection, so the south's latency does not enter that rate.
 Note that 16 entries limit streams of long operations. An entry of such an
 operation is held until its completion is registered. The workload run
 measures streams of independent operations with ready operands, in operations
-issued per cycle.
+issued per cycle. The table gives the steady rates to two decimals, and a
+window of 400 cycles reads within 0.01 of them.
 
 =======================  ===========  =============  ===========  =============
 Stream                   Revision A   Revision A,    Revision B   Revision B,
                                       L+1                         L+1
 =======================  ===========  =============  ===========  =============
-multiplies (L = 3)       1.80         1.64           1.50         1.34
-loads (L = 4)            1.64         1.50           1.34         1.20
+multiplies (L = 3)       1.80         1.64           1.50         1.33
+loads (L = 4)            1.64         1.50           1.33         1.20
 =======================  ===========  =============  ===========  =============
 
 The entry count bounds a load stream at 16/9 = 1.78 in revision A and
@@ -549,9 +552,9 @@ Front queue and credits
 =======================
 
 The front queue holds 32 rows of one group each. The north holds one credit per
-row and sends a group only with a credit. ``rn_credit`` is high for one cycle for
-each row that leaves the queue into the head register, and for each group that
-bypasses the queue.
+row and sends a group only with a credit. ``rn_credit`` is high for one cycle,
+the first in which that group is at H, for each row that leaves the queue into
+the head register, and for each group that bypasses the queue.
 
 In Q the group in the N register is written into the tail row. When the queue
 holds no row and the head register is empty or leaving, the group goes straight
@@ -824,7 +827,8 @@ phases run with the south at its stated latency.
 
 Two stream phases then send independent multiplies and independent loads with
 ready operands, each with the south at L and at L+1, and print their issue rates
-over 400 cycles. The rates at L are the figures
+over 400 cycles, which read within 0.01 of the steady rates in `Depth`_. The
+rates at L are the figures
 ``multiply_stream_issue_per_cycle`` and ``load_stream_issue_per_cycle``. They
 have no limit and lie below two per cycle at 16 entries (see `Depth`_). The run
 fails when a stream runs dry before its window closes. A mixed phase of 2,000

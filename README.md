@@ -74,7 +74,7 @@ Open:
 
 | Item | State |
 |---|---|
-| issue rate of long operations | multiply stream 1.80 per cycle in revision A and 1.50 in B, load stream 1.64 and 1.34 (*int_issue specification*, *Depth*); awaiting the performance architects' decision on revision B |
+| issue rate of long operations | multiply stream 1.80 per cycle in revision A and 1.50 in B, load stream 1.64 and 1.33 (steady rates; a 400-cycle window reads within 0.01; *int_issue specification*, *Depth*); awaiting the performance architects' decision on revision B |
 | hold margin after the ECO round | a weakness: hold at FF is met with +0.9 ps on revision A and +1.8 ps on B (run 25), against +3.1 ps in release 1.1. The ECO round's one round (`eco(rounds)` 1) starts at +0.8 ps on its own extraction, puts delay cells in front of the 21 endpoints under its 3 ps margin, repairs, and ends at +1.8 ps, short of that margin; sign-off reads 0.9 ps less. Sign-off's worst hold path, input port `rn_slot1[7]` to `u_rename_input.n_slot[99]`, was not under the margin at the round's start (+3.0 ps). Traced after the release (run 24 record, `flow/hold_trace.tcl`): the round's delay cells moved the wires of two neighbouring nets off the tracks beside this path's 10 um M5 run, taking 1.13 fF of coupling off it (1.2 ps of hold), and after the round sign-off's port budgets count from another reference register that arrives 1.0 ps earlier at FF, which the round's three-corner session does not pick (it reads +1.8 ps). A second round, or a margin that allows for both, was not tried; the flow is unchanged |
 | placement's mirroring | a weakness: the placement stage's `optimize_mirroring` mirrors about 26,000 cells (HPWL -1.1%), and the clock tree stage's legalization puts every cell back in its row's orientation, so the gain does not reach the routed design (run 25 record, read on run 24's databases). Its effect on timing and routing was not measured, and the flow is unchanged |
 | metal-only revision B on spare cells | not made after three attempts (runs 21 to 23), and withdrawn with the spare cells: both revisions ship before masks, so revision B stays a placement change (f3b9071; 6d2424a is the last commit with the spare flow). Best figures (run 23): revision A with spares and BUFx4 taps SIGNOFF PASS (setup +20.6 ps at SS, hold +3.3 ps at FF); the metal-only revision B kept setup at +20.6 ps, but its three route rounds ended with 19, 18 and 11 corner spacing misses against held wires, which the router does not check, and its accept path read +97.9 ps against 100 ps |
