@@ -24,7 +24,7 @@ built. Revision A is the frozen design. Revision B applies the change order
 described under `Head accept`_ as an ECO on the routed database of revision A.
 Both revisions are signed off at the same limits.
 
-The RTL of revision A is frozen at commit 29a1fe8. A later change to it needs a
+The RTL of revision A is frozen at commit 95dd2e0. A later change to it needs a
 reason from a report, a review or a failing test. Because the level is flat,
 its timing is read whole at every stage, and no flat timing across a hierarchy
 is needed.
@@ -850,7 +850,8 @@ order with its tags, that each operation executes once, that an operation whose
 sources were ready before rename executes in a lane, that ready queue entries
 issue oldest first, the credit count, the outputs held through a core reset,
 the counters against the port events and the architectural registers after
-each drain. The RTL assertions are active in all runs.
+each drain. The RTL assertions are active in all runs and are disabled while
+``scan_en`` is high, when every clock gate passes the clock.
 
 The testbench is built for revision A. With ``REVISION_B`` defined, the
 reference model's head accept rule is revision B's. ``make revision-b`` writes
@@ -906,7 +907,10 @@ checker rejects queue entries freed two cycles late.
    * - ``+test=workload``
      - the figures under `Performance`_, the multiply and load stream issue
        rates at L and at L+1, the counters before the first flush, a cycle
-       counter read timed against its request, mixed traffic for power
+       counter read timed against its request, an ADD and a mispredicted
+       branch each sent alone into the drained partition, which must be on
+       ``rt_`` (the branch with ``rt_flush``) seven cycles after ``rn_``,
+       mixed traffic for power
    * - ``+test=bypass``
      - each row of the bypass case table, with producer and consumer 0 to 4
        groups apart, the producer in X1 and in X2, every lane pair and both
@@ -943,7 +947,10 @@ checker rejects queue entries freed two cycles late.
        south and ``lane_disable`` set, which the reset clears, the north
        released one cycle before and one and two cycles after the partition or
        not reset at all, a register read made during the reset and one in the
-       first register-port cycle after it
+       first register-port cycle after it, then two rounds of mode ``shift``
+       for 300 cycles with both clocks at 100 MHz, the queue full and the
+       last group at H, each followed by both resets, a register read and
+       random traffic
    * - ``+test=register_sweep``
      - a core reset swept in 24 steps across a read of a written counter, which
        must return the written value or zero
@@ -969,7 +976,7 @@ checker rejects queue entries freed two cycles late.
        ahead of it retires, and the first groups after a flush and a core reset,
        which hold the reorder head
 
-The runs cover all lines (628) and branches (178) of the RTL. Of 30 mutants,
+The runs cover all lines (624) and branches (178) of the RTL. Of 30 mutants,
 29 are caught, and 19 of 20 in control logic. Both survivors change no output
 and are listed in *Design review*, *Faults found since*.
 
