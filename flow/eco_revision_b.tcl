@@ -70,11 +70,11 @@ proc true_value {net} {
 # reorder head against the head group
 # A head register bit and a reorder head bit are both read inverted, so
 # their XOR is the difference of the true values. Each slot's compare sits
-# at its head register bit. A reorder head bit that runs further than
-# revision_b(buffer_distance) gets a buffer beside its register, so that the
-# long wire does not load the reorder control's own paths, and a repeater at
-# each slot bit that lies that far beyond the last buffer. No new wire is then
-# much longer than that distance.
+# at its head register bit. Every reorder head bit gets a buffer beside its
+# register, so that the compares and their wires do not load the register's
+# own paths into the reorder control and the counters, and a repeater at each
+# slot bit that lies further than revision_b(buffer_distance) beyond the last
+# buffer. No new wire is then much longer than that distance.
 set placed_at [dict create]
 proc distance {from to} {
   expr {abs([lindex $from 0] - [lindex $to 0]) + abs([lindex $from 1] - [lindex $to 1])}
@@ -84,6 +84,8 @@ for {set bit 0} {$bit < $revision_b(rob_id_bits)} {incr bit} {
   set node [lindex $rob_head_qn $bit]
   set node_at [lrange [[$node getFirstOutput] getAvgXY] 1 2]
   set register_at $node_at
+  set node [add_cell rob_head_buffer_$bit $revision_b(buffer) [list A $node]]
+  dict set placed_at [lindex $added end] $register_at
   set loads {}
   foreach slot {0 1 2} {
     set load_at [lrange [[[lindex $slot_qn $slot $bit] getFirstOutput] getAvgXY] 1 2]
@@ -92,10 +94,6 @@ for {set bit 0} {$bit < $revision_b(rob_id_bits)} {incr bit} {
   foreach load [lsort -integer -index 2 $loads] {
     lassign $load slot load_at
     if {[distance $node_at $load_at] > $limit} {
-      if {$node_at eq $register_at} {
-        set node [add_cell rob_head_buffer_$bit $revision_b(buffer) [list A $node]]
-        dict set placed_at [lindex $added end] $register_at
-      }
       set node [add_cell rob_head_repeater_${bit}_$slot $revision_b(buffer) [list A $node]]
       dict set placed_at [lindex $added end] $load_at
       set node_at $load_at
