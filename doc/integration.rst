@@ -17,12 +17,12 @@ behaviour behind them is specified in *int_issue specification*.
 Outline and pins
 ================
 
-The outline is a rectangle of 300.510 by 66.780 um (4.5 to 1) with its long
+The outline is a rectangle of 297.054 by 66.012 um (4.5 to 1) with its long
 edges north and south. The rename bus and retirement port are on the north
 edge, the operand, result, issue and completion ports on the south edge, and
 the register port, scan and resets on the west edge. On the north edge the
 ``rn_`` pins lie over the front queue at the centre and the ``rt_`` pins over
-the reorder banks east of it (x = 186.6 to 235.1 um), and the north partition
+the reorder banks east of it (x = 185.2 to 233.1 um), and the north partition
 places its own pins to match. The order and layers of the pins are given in
 *int_issue specification*, *Floorplan*. The bits of ``rf_operand`` and
 ``res_data`` are interleaved across the lanes, and the south partition keeps

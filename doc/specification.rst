@@ -86,10 +86,10 @@ which is about 920 cells an entry in the issue queue against the estimate of
 cells, so ``QUEUE_DEPTH`` is 16, the depth of the range nearest 50,000 (see
 `Depth`_).
 
-At 16 entries the RTL as built synthesizes to 65,273 cells (60,091 without
-buffers and ties), of which 7,050 are flip-flops. The lane result copies (see
+At 16 entries the RTL as built synthesizes to 63,247 cells, of which 7,023
+are flip-flops. The lane result copies (see
 `Ready check and bypass`_) account for 1,152 of the flip-flops. Synthesis maps
-to LVT (32.0%) and RVT (68.0%) cells and uses no SLVT cell. SLVT cells are used for timing
+to LVT (33.4%) and RVT (66.6%) cells and uses no SLVT cell. SLVT cells are used for timing
 repair and stay at or below 25% of all cells.
 
 Memories
@@ -989,11 +989,11 @@ Size
 The die is a rectangle of 4.5 to 1 with its long edges north and south, sized
 for 48% utilization (cell and macro area over core area).
 
-The synthesized cells with their scan flip-flops take 8,104 um2, and the ten
+The synthesized cells with their scan flip-flops take 7,883 um2, and the ten
 macros of 6.08 by 16.8 um take 1,021 um2. The core area is then
-(8,104 + 1,021) / 0.48 = 19,010 um2, which is 236 rows of 0.27 um (63.72 um)
-by 298.35 um. With a margin of 1.08 um, and the north core edge on a common
-multiple of the row height and the M4 pitch, the die is 300.510 by 66.780 um.
+(7,883 + 1,021) / 0.48 = 18,550 um2, which is 233 rows of 0.27 um (62.91 um)
+by 294.89 um. With a margin of 1.08 um, and the north core edge on a common
+multiple of the row height and the M4 pitch, the die is 297.054 by 66.012 um.
 
 Macro row
 ---------
@@ -1012,8 +1012,8 @@ about 25 um and the row about 125 um.
 The six front-queue macros form three pairs at the centre, under the ``rn_``
 pins, with the channel of the middle pair on the die's centre line. The four
 reorder banks form two pairs directly east of them, under the ``rt_`` pins. The
-front queue spans x = 113.8 to 186.6 um and the reorder banks 186.6 to
-235.1 um. The macros' clock pins lie near the north end of their pin edges. The
+front queue spans x = 112.1 to 184.9 um and the reorder banks 184.9 to
+233.4 um. The macros' clock pins lie near the north end of their pin edges. The
 north band west of the front queue holds standard cells.
 
 Bands
@@ -1103,7 +1103,7 @@ buffers at the centres of its two halves, for three levels, so that eight taps
 stand at the centres of eight equal slices of the core, about 37 um apart.
 Every tap is the same number of buffers and the same wire length from the root.
 The root and trunk buffers are BUFx16f. The taps start as BUFx16f and are
-sized by the balance below (BUFx5 to BUFx16f in release 1.2).
+sized by the balance below (BUFx5 to BUFx16f in release 1.3).
 
 Each tap drives branch buffers, and each branch drives leaves. A leaf is one of
 the following:
@@ -1127,7 +1127,7 @@ whole strip, and each group hangs on the tap nearest its centre; a group is
 not cut for its diameter alone into parts of fewer than two registers. A
 clone has the enable and test enable of the netlist's gate, which keeps its
 own name and serves the first group, and is sized from ICGx1 to ICGx3 (LVT)
-by the balance (926 clones in release 1.2: 334 ICGx1, 374 ICGx2 and 218
+by the balance (928 clones in release 1.3: 372 ICGx1, 301 ICGx2 and 255
 ICGx3). Equivalence checking accepts the clones. A clone whose registers see
 more than 66 ps of slew at SS (about 56 ps at TT) is split in two.
 
@@ -1138,8 +1138,8 @@ buffer or gate is judged by the mean arrival of all the clock pins below it,
 and moves at most one size a pass (*int_issue flow*, *Core clock balance*).
 No buffer is sized below the size that keeps its load within the slew limit.
 A leaf or clone that stays more than 16 ps early at its smallest size gets a
-BUFx2 pad ahead of it (16 pads in release 1.2). The port registers then lie
-within 13.4 ps of the mean at SS (run 25), well inside the 53 ps that the
+BUFx2 pad ahead of it (37 pads in release 1.3). The port registers then lie
+within 16.0 ps of the mean at SS (run 27), well inside the 53 ps that the
 port budgets allow.
 
 Release 1.0 sized the buffers towards the median register arrival, judged a
@@ -1207,8 +1207,8 @@ macro view without internal and leakage power, so that each macro counts with
 
 A macro draws 2.86 mA from 102 um2, about eight times the current density of the
 logic if the cells take about 35 mW (the plan's estimate). Sign-off's
-workload run reads 36.0 mW at TT for the whole block in release 1.2, of which
-20.0 mW are the macros' (run 25), so the logic takes about 16 mW and the
+workload run reads 35.9 mW at TT for the whole block in release 1.3, of which
+20.0 mW are the macros' (run 27), so the logic takes about 16 mW and the
 macros' density stands higher still against it. The macros therefore set the
 grid. Their M4 rails span 5.89 um of their 6.08-um
 width, and a pair of M5 straps of 0.12 um with 0.072 um between them is 0.31 um
