@@ -67,7 +67,7 @@ Findings of the architecture review
        sustains two issues per cycle in both revisions at the stated south
        latencies.
      - ``+test=workload`` at the chosen depth of 16, two issues per cycle of
-       single-cycle operations in both revisions (run 25 sign-off, on
+       single-cycle operations in both revisions (run 27 sign-off, on
        revision A's and revision B's configurations). This is not the
        coverage asked for: the workload's issue phase runs at L only, and the
        random runs at L+1 and with longer latencies check function but give
@@ -125,17 +125,17 @@ Findings of the architecture review
        applies to this level from its M7 pins, as *int_issue integration
        notes* state.
      - the power and ir checks of every full sign-off run, with the
-       generated macro view and 2.0 mW a macro: 1.19% static drop and 20.0
-       mW for the ten macros in release 1.2 (run 25)
+       generated macro view and 2.0 mW a macro: 1.32% static drop and 20.0
+       mW for the ten macros in release 1.3 (run 27)
    * - 10
      - Port registers behind ICGx1 clock gates on a hand-built trunk. The
        gate's delay moves by 10 to 20 ps between corners, against the 53 ps
        allowed around the mean arrival.
      - medium
      - Registers that face a port are not clock gated.
-     - sign-off's port skew at every corner (port registers at most 13.4,
-       9.8 and 11.0 ps from the mean at SS, TT and FF in release 1.2) and
-       the own port-clock check (span 25.3, 18.3 and 18.5 ps, run 25)
+     - sign-off's port skew at every corner (port registers at most 16.0 ps
+       from the mean at SS in release 1.3) and the own port-clock check
+       (span 23.9, 24.0 and 26.8 ps at SS, TT and FF, run 27)
    * - 11
      - The exception of revision B (the head group holds the oldest unretired
        operation) can never change the accept decision, because every queue
@@ -145,7 +145,7 @@ Findings of the architecture review
        specification and checked by an assertion.
      - the assertion in every testbench run, and ``make revision-b-accept``,
        which times revision B's accept path through the oldest-operation
-       compare (+115.2 ps at SS in release 1.2, run 25)
+       compare (+62.7 ps at SS in release 1.3, run 27)
    * - 12
      - A group written into the tail row while the head stalls cannot be read
        at the same edge, so the head idles for one cycle after the stall.

@@ -61,16 +61,15 @@ Clock tree
 The clock tree stage builds the core clock structure of *int_issue
 specification*, *Clock tree* (trunk, eight taps, branches, leaves and the clock
 gates cloned into the leaves) and then sizes its buffers. The picture shows
-the clock nets of release 1.2 over its placement: it is drawn by ``make
-image-clock`` from run 24's final database, which equals run 25's byte for
-byte. Its legend names the levels; "pad or other" marks the 16 pads of the
-balance.
+the clock nets of release 1.3 over its placement: it is drawn by ``make
+image-clock`` from run 26's final database, which release 1.3 (run 27)
+signs off. Its legend names the levels; "pad or other" marks the 37 pads of
+the balance.
 
 .. figure:: ../runs/clock_tree.png
-   :alt: core clock tree of release 1.2 (run 24, equal to run 25)
+   :alt: core clock tree of release 1.3 (run 26, signed off as run 27)
 
-   Core clock tree of release 1.2, from run 24's final database (equal to
-   run 25's). The gates are grouped over the whole strip and the clones
+   Core clock tree of release 1.3, from run 26's final database. The gates are grouped over the whole strip and the clones
    sized from ICGx1 to ICGx3, as the mean balance leaves them.
 
 Core clock balance
@@ -155,8 +154,8 @@ global-route wires (``routing(clock_balance)`` empty), where it widened the
 spread of the clock pins in its trial (run 17 record). The settings
 ``legacy``, ``tap``, 1, empty, 12 ps and 0 rebuild release 1.0's clock
 together with ``eco(setup_margin)`` 10. Run 18 was the first routed and
-signed-off result of the settings on main; releases 1.1 (run 19) and 1.2
-(run 25) are built with them.
+signed-off result of the settings on main; releases 1.1 (run 19), 1.2
+(run 25) and 1.3 (runs 26 and 27) are built with them.
 
 ECO stage
 =========
@@ -292,11 +291,11 @@ would find its stamp changed and run the flow again from there.
    * - ``make image-clock``
      - the clock nets over the placement of the final database
        (``9_final_clock.png`` in the build folder; ``runs/clock_tree.png``
-       is a copy of run 24's)
+       is a copy of run 26's)
    * - ``make image-routed``
      - the routed layout (``9_final.png`` in the build folder; the README's
        ``runs/routed.png`` is drawn by ``flow/image.py`` at a width of 1,200
-       pixels, run 25 record)
+       pixels, run 27 record)
 
 Continuous integration
 ======================

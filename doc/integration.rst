@@ -133,18 +133,18 @@ are free after those claimed by the group in R. Revision B requires five,
 unless the head group holds the oldest unretired operation (see *int_issue
 specification*, *Head accept*). Revision B is made from the routed database of
 revision A by an ECO that changes only the accept term beside the front
-queue's read-enable logic and keeps the rest of the layout. In release 1.2
-(run 25) the ECO added 35 logic cells and 30 fill and decap cells in free
-sites, removed 53 fill cells, moved and resized none, added no flip-flop, and
-routed 74 nets again and 107 whose wires end inside a pin, with 0
-violations. The accept path reads +218.6 ps of setup at SS on extracted
-parasitics in revision A, from the free count to the front queue's read
-address. In revision B its worst path runs from the reorder head through the
-oldest-operation compare to the enable of a clock gate, +115.2 ps, and the
-path from the free count through the five-entry compare to the read address
-reads +148.2 ps. The
-run 25 record gives the release's figures, and the run records of the
-revision B ECO give the paths' stages (see *Runs*).
+queue's read-enable logic and keeps the rest of the layout. In release 1.3
+(runs 26 and 27) the ECO added 42 logic cells (the change order's 35 and a
+buffer beside each of the seven reorder head registers, which keeps the
+compares off the registers' own paths) and 45 fill and decap cells in free
+sites, removed 60 fill cells, moved and resized none, added no flip-flop, and
+routed 81 nets again and 90 whose wires end inside a pin, with 0
+violations. The accept path reads +169.8 ps of setup at SS on extracted
+parasitics in revision A, from the free count to the enable of a clock gate
+in the front queue's read logic, and +62.7 ps in revision B, from the
+reorder head through the oldest-operation compare to the same enable (run
+27). The run 26 and 27 records give the release's figures, and the run
+records of the revision B ECO give the paths' stages (see *Runs*).
 
 Everything that the top sees is the same in both revisions: the outline, the
 ports, the pins with their directions, layers and positions, the power grid

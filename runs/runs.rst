@@ -35,6 +35,8 @@ Run    Commit   Stage reached    WNS (ps)  TNS (ps)   Hold      Overflow  DRC   
 23     3916473  sign-off         0.0       0.0        +3.3      0         0      8,937      tap buffers, metal-only B in rounds
 24     16a2ce6  sign-off         0.0       0.0        +0.9      0         0      8,850      main's flow without spares, B's clock wires kept
 25     9aae99d  release          0.0       0.0        +0.9      0         0      8,850      release 1.2 from a clean checkout
+26     95dd2e0  sign-off         0.0       0.0        +3.4      0         0      8,881      lane completions at X2, macro setup derate
+27     7ca44bd  release          0.0       0.0        +3.4      0         0      8,881      release 1.3 on run 26's build folder
 =====  =======  ===============  ========  =========  ========  ========  =====  =========  =====================================
 
 WNS and TNS of runs 03 to 05 are read on global-route parasitics at the end of
@@ -87,3 +89,10 @@ revision B by ``make revision-b-eco``; both were signed off with
 (run 24 record).
 Run 25 is ``make release`` from a clean checkout like run 19, on the flow of
 run 24; its row gives revision A, and it reproduces run 24 figure for figure.
+Run 26 is the flow of run 24 on the RTL and constraints of 95dd2e0, from
+synthesis, read like run 17 on revision A, with revision B by ``make
+revision-b-eco`` at de603af; both were signed off with ``--record`` for
+release 1.3. Run 27 is ``make release`` at 7ca44bd in a clean clone whose
+build folder is run 26's: every stage was up to date by its content stamp,
+the GDS of both revisions were written again, and both configurations were
+signed off with ``--release``; its row gives revision A.
